@@ -61,3 +61,6 @@ export RESET_PORTS = rst_n presetn
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Read by every stage, but it changes only clock wires (ideal until the tree)
+# and the M8/M9 mesh, so it belongs to this stage's inputs.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl

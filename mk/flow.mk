@@ -57,7 +57,7 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stage_hash,$<,PLACEMENT,,$(wildcard flow/slices.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_place.tcl))
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,CLOCK TREE,,$(wildcard flow/post_cts.tcl))
+	$(call stage_hash,$<,CLOCK TREE,,$(wildcard flow/post_cts.tcl flow/set_rc.tcl))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,ROUTING,,)
