@@ -288,6 +288,15 @@ written by ``u_unpack`` while it is the arriving buffer and read by ``u_core``
 otherwise. ``u_pack`` reads the GRU memory after ``layers_done``, and
 ``u_core`` owns it until then.
 
+An APB access reaches ``u_regs`` as one ``access_valid`` cycle from the
+bridge. ``u_regs`` registers it (access stage), performs it, and registers the
+response (``response_valid_q``, error and read data) one cycle later, so the
+bridge takes a response that starts from a register: ``response_valid_q`` is
+high two ``clk`` cycles after ``access_valid`` for a register or descriptor
+access and four cycles after it for a weight-window read. A response that is registered before a reset reaches the bridge is
+delivered as it was decided; an access that the reset catches earlier
+completes with PSLVERR and changes nothing.
+
 The frame lock is ``start_pending | u_core.busy | u_pack.busy``.
 ``start_pending`` is set in the cycle after ``u_unpack`` accepts a kept last
 beat and falls with ``frame_start``, which is raised only when no weight-window

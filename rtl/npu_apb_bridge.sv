@@ -160,16 +160,17 @@ module npu_apb_bridge (
       rdata_q <= '0;
     end else if (access_valid) begin
       issued_q <= 1'b1;
+    end else if (issued_q && access_done) begin
+      // A registered response was decided before any reset that arrives with it.
+      issued_q <= 1'b0;
+      ack_q <= 1'b1;
+      error_q <= access_error;
+      rdata_q <= access_rdata;
     end else if (issued_q && rst) begin
       issued_q <= 1'b0;
       ack_q <= 1'b1;
       error_q <= 1'b1;
       rdata_q <= '0;
-    end else if (issued_q && access_done) begin
-      issued_q <= 1'b0;
-      ack_q <= 1'b1;
-      error_q <= access_error;
-      rdata_q <= access_rdata;
     end else if (ack_q && !req_sync) begin
       ack_q <= 1'b0;
     end

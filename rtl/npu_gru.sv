@@ -385,6 +385,10 @@ module npu_gru (
   logic [1:0]         product_element_q;
   logic signed [15:0] product_base_q;
   logic signed [29:0] product_q;
+  // The writeback's shift and saturation selects, decoded a stage early so that
+  // the writeback adder starts from a register.
+  logic               product_tanh_q;
+  logic               product_reset_h_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -397,6 +401,8 @@ module npu_gru (
   always_ff @(posedge clk) begin
     if (partial_valid_q) begin
       product_op_q <= partial_op_q;
+      product_tanh_q <= partial_op_q == OP_TANH;
+      product_reset_h_q <= partial_op_q == OP_RESET_H;
       product_element_q <= partial_element_q;
       product_base_q <= partial_base_q;
       product_q <= (30'(partial_high_q) <<< 6) + 30'(partial_low_q);
@@ -409,9 +415,9 @@ module npu_gru (
   logic signed [15:0] result;
 
   always_comb begin
-    scaled_product = product_op_q == OP_TANH ? 19'(product_q >>> 11) : 19'(product_q >>> 12);
+    scaled_product = product_tanh_q ? 19'(product_q >>> 11) : 19'(product_q >>> 12);
     term = scaled_product;
-    if (product_op_q == OP_RESET_H) begin
+    if (product_reset_h_q) begin
       term = 19'(saturate_16(scaled_product));
     end
     result = saturate_16(19'(product_base_q) + term);

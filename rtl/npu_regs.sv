@@ -57,6 +57,16 @@ module npu_regs #(
   logic [3:0]  wmem_ce_q;
   logic        wmem_we_q;
   logic        read_pending_q;
+  // RESPONSE STAGE
+  // The response is registered here, beside the read multiplexers, so that the
+  // path to the bridge starts from a register: the weight window's 32-to-1 lane
+  // select and the descriptor select end in this unit.
+  logic        response_valid_q;
+  logic        response_error_q;
+  logic [31:0] response_rdata_q;
+  logic        done_d;
+  logic        error_d;
+  logic [31:0] rdata_d;
 
   // REGISTERS
   logic        enable_q;
@@ -110,7 +120,7 @@ module npu_regs #(
   assign staging_write = stage_valid_q & stage_write_q & is_window & ~refused & window_lane != 3'd7;
 
   // CLOCK GATES
-  assign regs_enable = rst | access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q |
+  assign regs_enable = rst | access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q |
                        frame_start | map_error | desc_error | hidden_written | frame_done;
   assign staging_enable = rst | staging_write;
 
@@ -155,7 +165,7 @@ module npu_regs #(
     end
   end
 
-  assign access_busy = access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q;
+  assign access_busy = access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q;
 
   // CONTROL AND INTERRUPT
   logic [2:0] irq_status_d;
@@ -296,21 +306,40 @@ module npu_regs #(
 
   // RESPONSE
   always_comb begin
-    access_done = 1'b0;
-    access_error = 1'b0;
-    access_rdata = '0;
+    done_d = 1'b0;
+    error_d = 1'b0;
+    rdata_d = '0;
     if (read_pending_q) begin
-      access_done = 1'b1;
-      access_rdata = window_rdata;
+      done_d = 1'b1;
+      rdata_d = window_rdata;
     end else if ((|wmem_ce_q) && wmem_we_q) begin
-      access_done = 1'b1;
+      done_d = 1'b1;
     end else if (stage_valid_q && !window_access) begin
-      access_done = 1'b1;
-      access_error = refused;
+      done_d = 1'b1;
+      error_d = refused;
       if (!stage_write_q && !refused) begin
-        access_rdata = is_desc ? desc_rdata : base_rdata;
+        rdata_d = is_desc ? desc_rdata : base_rdata;
       end
     end
   end
+
+  always_ff @(posedge regs_clk) begin
+    if (rst) begin
+      response_valid_q <= 1'b0;
+    end else begin
+      response_valid_q <= done_d;
+    end
+  end
+
+  always_ff @(posedge regs_clk) begin
+    if (done_d) begin
+      response_error_q <= error_d;
+      response_rdata_q <= rdata_d;
+    end
+  end
+
+  assign access_done = response_valid_q;
+  assign access_error = response_error_q;
+  assign access_rdata = response_rdata_q;
 
 endmodule
