@@ -6,7 +6,7 @@ SLICE_SITES ?= $(RESULTS)/slice_sites.txt
 SCAN_REPORT ?= $(REPORTS)/scan_chains.rpt
 POWER_SPEF ?= $(RESULTS)/6_final.spef
 POWER_SDC ?= $(RESULTS)/6_final.sdc
-CHECK_DIR ?= build/own
+CHECK_DIR ?= build/own/$(FLOW_VARIANT)
 
 SLVT_LIMIT ?= 32
 GATE_COVERAGE_LIMIT ?= 95
@@ -19,7 +19,7 @@ CHECK_SRAM_MODELS := $(wildcard tb/models/*.sv)
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_THREADS ?= 2
 
-.PHONY: own-checks slvt-share gate-coverage slice-check scan-shift idle-ratio
+.PHONY: own-checks slvt-share gate-coverage slice-check scan-shift idle-ratio clock-share
 own-checks: slvt-share gate-coverage slice-check scan-shift idle-ratio
 
 slvt-share:
@@ -29,6 +29,10 @@ slvt-share:
 gate-coverage:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/gate_coverage.tcl RUN_LOG_NAME_STEM=gate_coverage \
 	  GATE_COVERAGE_LIMIT=$(GATE_COVERAGE_LIMIT)
+
+# A figure, not a check: how much of the tree stops when the gates close.
+clock-share:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_share.tcl RUN_LOG_NAME_STEM=clock_share
 
 slice-check:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slice_check.tcl RUN_LOG_NAME_STEM=slice_check \

@@ -74,6 +74,46 @@ ended with no overflow, 803 mm of wire and at most 45% of any layer used::
 
 Repair at global route inserted 800 more hold buffers and left setup at WNS
 -26.4 ps and TNS -350 ps over 29 endpoints, in the GRU unit and the clk side
-of the APB bridge. Detailed routing was running when this record was
-written. Its result, the GDS and the sign-off run are not part of this
-record.
+of the APB bridge. Detailed routing of r1 was stopped after its first pass to free the cores,
+and resumed from the saved global-route database in the next session (below).
+
+Run r3: clock wires estimated on M5
+-----------------------------------
+
+Run r3 (commit ``42daaa7``) started from r2's placed database, which has the
+same inputs, and built the tree with clock wires estimated on M5
+(``flow/set_rc.tcl``) instead of the platform's average of 51 ohm/um. Setup
+after the tree and its repair ended at WNS +0.48 ps, and hold repair needed
+1,884 buffers, against 2,550 in r2::
+
+   final | 0 | 48 | 8 | 1 | 15 | +0.0% | 0.484 | ... | u_core.u_requant.value_q[32]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 1884 hold buffers.
+
+Global route ended with no overflow and 786 mm of wire, but timing with the
+global routes was far worse than with placement estimates: 125 endpoints and
+WNS -405 ps before repair, -151.7 ps over 45 endpoints after it, and the
+incremental route after 345 more hold buffers stopped on congestion::
+
+   0* | 0 | 0 | 0 | 0 | 0 | +0.0% | -405.051 | ... | 125 | u_bridge.rdata_q[12]$_SDFFE_PP0P_/D
+   final | 9 | 319 | 74 | 2 | 57 | +0.0% | -151.683 | ... | 45 | u_core.u_gru.next_hidden_q[2][9]$_DFFE_PP_/D
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The worst path was timed on r3's tree database, once with placement
+parasitics and once after a global route in the same session. The clock
+latencies moved by 10 ps at both ends (launch 349.1 to 359.6 ps, capture
+1,305.0 to 1,314.9 ps), so the tree is not the cause. The data arrival moved
+from 1,232 to 1,588 ps: the register read multiplexer's nets in ``u_regs``
+were routed much longer than their Steiner estimate (an OR3x1 output from
+10.1 to 27.8 fF, slew 100 to 366 ps; an AND3x1 output from 7.3 to 25.1 fF).
+The path runs from the access stage's address (``u_regs.stage_addr_q``)
+through the address fan-out, the descriptor and weight-window selects and the
+response multiplexer to ``u_bridge.rdata_q`` at the north edge. The second
+group, the GRU writeback, starts at ``u_core.u_gru.product_op_q``, decodes the
+operation and runs a 19-bit add through 15 MAJ cells to ``next_hidden_q``.
+
+Commit ``d67d459`` registers the access response inside ``u_regs`` and
+decodes the GRU writeback's selects a stage early (run r5).
+
+Run r4 gave ABC a target of 800 ps instead of 1,000 ps. The netlist it wrote
+was byte for byte the one of r3 (the speed script's mapper does not read the
+target), so r4 was stopped after synthesis and the setting was not kept.
