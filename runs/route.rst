@@ -117,3 +117,33 @@ decodes the GRU writeback's selects a stage early (run r5).
 Run r4 gave ABC a target of 800 ps instead of 1,000 ps. The netlist it wrote
 was byte for byte the one of r3 (the speed script's mapper does not read the
 target), so r4 was stopped after synthesis and the setting was not kept.
+
+Run r5: registered response, from synthesis
+-------------------------------------------
+
+Run r5 is commit ``d67d459`` from synthesis, at 7 threads beside r1's
+detailed routing. Synthesis gave 63,247 cells (24,328 um2), 466 more than
+before for the response stage, and the floorplan a die of 270.918 x 135.540
+um at 52.9%. After the tree and its repair, setup ended at WNS +0.08 ps with
+1,558 hold buffers::
+
+   final | 1 | 235 | 34 | 4 | 38 | +0.0% | 0.082 | ... | 0 | u_core.u_gru.next_hidden_q[0][11]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 1558 hold buffers.
+
+Global route ended with no overflow and 794 mm of wire. Before repair, 138
+endpoints missed and the worst was -119.0 ps (against -405.1 ps in r3), at
+the new response register; repair left -28.8 ps and TNS -253.8 ps over 17
+endpoints, in the GRU writeback and the response register, and 235 more hold
+buffers::
+
+   0* | ... | -118.975 | ... | 138 | u_regs.access_rdata[23]$_DFFE_PP_/D
+   final | 4 | 244 | 87 | 9 | 81 | +0.0% | -28.782 | ... | -253.8 | 17 | u_core.u_gru.next_hidden_q[1][12]$_DFFE_PP_/D
+
+Synthesis names the response register after the port it drives
+(``u_regs.access_rdata``). The GRU writeback still runs its 19-bit add
+through 16 MAJ cells: ABC maps each cone to the depth of the deepest one,
+the array's multiply-accumulate, so it keeps a ripple carry where the
+writeback has no margin for wires.
+
+The run was held at the start of detailed routing until r1's detailed
+routing had ended, since each takes about 22 GB.
