@@ -141,9 +141,10 @@ buffers::
 
 Synthesis names the response register after the port it drives
 (``u_regs.access_rdata``). The GRU writeback still runs its 19-bit add
-through 16 MAJ cells: ABC maps each cone to the depth of the deepest one,
-the array's multiply-accumulate, so it keeps a ripple carry where the
-writeback has no margin for wires.
+through 16 MAJ cells, a ripple carry. A likely cause, not yet tested, is that
+ABC's speed script maps for the delay of the deepest cone (the array's
+multiply-accumulate) and recovers area everywhere shallower, so the
+writeback keeps no margin for its wires.
 
 The run was held at the start of detailed routing until r1's detailed
 routing had ended, since each takes about 22 GB.
