@@ -83,6 +83,41 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - not run
      - 
+   * - r3, clock wires on M5
+     - global route, stopped on congestion after repair
+     - -151.7
+     - 
+     - met, 1,884 + 345 buffers
+     - 0 before repair
+     - not run
+     - 
+   * - r4, ABC target 800 ps
+     - synthesis, stopped (netlist equal to r3's)
+     - 
+     - 
+     - not run
+     - 
+     - not run
+     - 24,294 (synthesis)
+   * - r5, registered response (frozen RTL)
+     - global route; detailed routing running
+     - -28.8
+     - -253.8
+     - met, 1,558 + 235 buffers
+     - 0
+     - not run
+     - 24,328 (synthesis)
+   * - r1, detailed route and sign-off
+     - GDS and whole sign-off run
+     - -62.1
+     - -606
+     - met at every corner, worst +2.0 ps
+     - 
+     - 1 routing marker; DRC pass on 79 windows
+     - 8,631
 
-The records are :doc:`synthesis`, :doc:`placement`, :doc:`route` and
-:doc:`function`.
+From run r1's sign-off on, timing is the sign-off command's: propagated
+clocks, extracted parasitics, SS, TT and FF.
+
+The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
+:doc:`function` and :doc:`signoff`.

@@ -119,6 +119,12 @@ to = ["u_reset_clk.stage1_q*", "u_reset_pclk.stage1_q*", "u_reset_pclk_clk.stage
 modes = ["func"]
 reason = "asynchronous resets, each taken into its clock by a two-stage synchroniser"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "byte address bits below the 32-bit word: the interface ignores paddr[1:0]"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

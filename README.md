@@ -8,34 +8,55 @@ dense layer, a 48-unit GRU whose state carries across frames and a 16-class
 output layer. The block `balclutha_npu` is one flat ASAP7 level with ten SRAM
 macros, built for 1.0 GHz.
 
-![Placed layout of run r1: the macro band along the south edge, logic above it](runs/placement.png)
+![Routed layout of run r1: the macro band along the south edge, logic above it](runs/r1_final.png)
 
-**Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow through placement are complete, and the design has been routed
-globally (run r1) but has not yet reached GDS or a whole sign-off run. The
-figures below come from the commits named in each row. The open items are
-listed in `signoff/pending`. RTL freeze has not been declared.
+**Status: not signed off.** The full design has been taken to a routed,
+filled GDS (run r1) and through a whole `signoff run`, whose verdict is
+SIGNOFF FAIL: 16 checks pass, and setup, clock skew and slew, signal slew,
+one routing marker, the netlist comparisons and the synthesised-netlist
+simulation do not (`runs/signoff.rst`). The open items, each with its
+figure, are in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit `d67d459` (2026-12-25). At 53% utilisation the
+floorplan gives that RTL a die of **270.918 x 135.540 um, 36,720 um2**
+(core 266.598 x 131.220 um; run r5's floorplan). From here an RTL change
+needs a reason from a report, a review or a failing test. Run r1 predates
+the freeze by one change (the registered register-read response); run r5 is
+the frozen RTL and had reached detailed routing when this was written.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | testbench `workload`, `b957b46` |
-| `clk` setup at SS, function | slack >= 0 | -3.5 ps placed (ideal clock), -0.018 ps after the tree, -26.4 ps at global route | placement and r1, `e0cfa33` |
-| Hold at FF | slack >= 0 | met at the flow's global route (margin 10 ps), not yet signed off | r1, `e0cfa33` |
-| Outline | 2:1, 53% of the area left by macros and halos | 270.70 x 135.54 um, 52.9%, aspect 1.997 | placement, `e0cfa33` |
-| Pins | maps west, results east, APB and scan north | met (floorplan check) | placement, `e0cfa33` |
-| Signal layers | M1 to M7, M8 and M9 power | M2 to M7 routed, 0 global-route overflow | r1, `e0cfa33` |
-| SLVT share | <= 32% of cells | 6.0% placed (3,720 of 61,897 cells) | `make slvt-share` on r2's placement, `9839105` |
-| Static IR drop | <= 2% per rail | not measured yet | |
-| Idle power | <= 15% of full load | 4.21% (0.919 mW idle, 21.80 mW over the frames), an estimate with placement parasitics on the netlist after the clock tree, not yet on the routed netlist | `make idle-ratio` on r1's clock tree, `e0cfa33` |
-| Gated flops | >= 95% | 99.83% (6,650 of 6,661 behind a gate) placed | `make gate-coverage` on r2's placement, `9839105` |
-| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0 um at placement, not yet measured after routing | `make slice-check` on r2's placement, `9839105` |
-| Scan shift | every chain shifts | 8 chains (seven of 939 flops, one of 88) pass on the netlist after the clock tree | `make scan-shift` on r1's clock tree, `e0cfa33` |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | sign-off function checks, `39965bb` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, control draw passed | sign-off function checks, `b957b46` |
-| Constraints | sdc, constrained, exceptions | pass (early run on the placed database) | early, `e0cfa33` |
-| Cell count | planned 100,000 (lock) | 62,771 synthesised, 61,936 placed before the tree | trial synthesis and placement, `e0cfa33` |
+| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | sign-off bench, r1 at `42daaa7`; function checks at `d67d459` |
+| `clk` setup at SS, function | slack >= 0 | -62.1 ps, TNS -606 ps over 38 endpoints (signed off); r5 -28.8 ps at global route | r1 at `42daaa7`; r5 at `d67d459` |
+| Setup at TT and FF, function | slack >= 0 | +76.2 ps, +149.6 ps | sign-off, r1 |
+| Shift mode setup | slack >= 0 | +5.58 ns at SS | sign-off, r1 |
+| Hold, both modes, every corner | slack >= 0 | met, worst +2.0 ps | sign-off, r1 |
+| Clock port skew / clock slew | 50 ps / 60 ps | 56.5 ps at SS / 63.1 ps at TT, both at `u_unpack.valid_seen_q` | sign-off, r1 |
+| Signal slew | 320 ps | 67 pins over at SS, worst 404 ps | sign-off, r1 |
+| Outline | 2:1, 53% of the area left by macros and halos | 270.918 x 135.540 um, 53.0%, aspect 1.999 | floorplan check, r5 at `d67d459` |
+| Pins | maps west, results east, APB and scan north | met (floorplan check) | r5, `d67d459` |
+| Signal layers | M2 to M7, M8 and M9 power | met; 670 mm of wire on M2 to M7 | sign-off, r1 |
+| DRC | no marker | pass on 79 of 392 windows drawn by the command | sign-off, r1 |
+| Routing rules | no marker | 1 M4 spacing marker | sign-off, r1 |
+| LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | sign-off, r1 |
+| Power | reported at TT | 42.45 mW over the frames (20.11 mW the macros' stated figures) | sign-off, r1 |
+| Static IR drop | <= 2% per rail | 0.91% (6.36 mV) | sign-off, r1 |
+| Idle power | <= 15% of full load | see `runs/signoff.rst` | `make idle-ratio`, r1 |
+| SLVT share | <= 32% of cells | 6.0% (4,079 of 68,054) | `make slvt-share`, r1 |
+| Gated flops | >= 95% | 99.83% (6,650 of 6,661) | `make gate-coverage`, r1 |
+| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um | `make slice-check`, r1 |
+| Scan shift | every chain shifts | 8 chains pass on the final netlist | `make scan-shift`, r1 |
+| Four-state reset | no control output unknown | pass | `make xcheck`, `d67d459` |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | sign-off function checks, `d67d459` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 95% (19 of 20) | sign-off function checks, `d67d459` |
+| Gate-level bench | synthesised and final netlists | final: all 12 runs from every start; synthesised: fails (SE unconnected) | sign-off, r1 |
+| Netlist equivalence | final = synthesised, final = RTL | fail (SE unconnected; 191 registers against the RTL) | sign-off, r1 |
+| Constraints | sdc, constrained, exceptions | pass | sign-off, r1 |
+| Cell count | planned 100,000 (lock) | 62,771 synthesised (r1), 63,247 (r5); 68,054 placed in r1's GDS | r1, r5 |
 
 ## Documents
 
@@ -47,7 +68,8 @@ listed in `signoff/pending`. RTL freeze has not been declared.
 - `doc/integration.rst`: notes for the SoC integration.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the reference model, test cases and testbench runs.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something;
+  `runs/signoff.rst` is the first whole sign-off run.
 
 ## Tools
 
@@ -73,8 +95,7 @@ design alone take about 25.
 
     make place          # synthesis, floorplan, scan, slice placement, global placement
     make final          # clock tree, routing, fill, GDS
-    make signoff        # the whole sign-off run and the project's own checks
-    make handoff        # GDS, LEF, Liberty, netlist, SPEF and SDC views
+    make signoff        # the whole sign-off run, then the own checks (make own-checks xcheck check-floorplan)
 
 Results go to `build/`, which should be a link to a folder outside the
 checkout. Every result is rebuilt from committed files.
