@@ -118,7 +118,10 @@ From the same checkout (``make <target> FLOW_VARIANT=r1``):
 * ``slice-check``: ``PASS largest distance 0.000 um ..., limit 2.0 um, 0
   registers beyond it, 0 missing``.
 * ``scan-shift``: ``SCAN PASS``, all 8 chains on the final netlist.
-* ``idle-ratio``: see below.
+* ``idle-ratio``: ``PASS idle ratio 4.26% (standard cells 0.9427 mW idle,
+  22.1248 mW over the frames), limit 15%``, on the routed netlist with the
+  final SPEF at TT; each window was simulated on the netlist in a run of its
+  own (about 35 and 45 minutes, side by side).
 * ``xcheck`` is a simulation of the RTL and passes (``XCHECK PASS``).
 * ``check-floorplan`` ran on the placement of ``e0cfa33``, r1's own
   (``runs/placement.rst``), and on run r5's placement at ``d67d459``: all

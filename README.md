@@ -45,7 +45,7 @@ the frozen RTL and had reached detailed routing when this was written.
 | LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | sign-off, r1 |
 | Power | reported at TT | 42.45 mW over the frames (20.11 mW the macros' stated figures) | sign-off, r1 |
 | Static IR drop | <= 2% per rail | 0.91% (6.36 mV) | sign-off, r1 |
-| Idle power | <= 15% of full load | see `runs/signoff.rst` | `make idle-ratio`, r1 |
+| Idle power | <= 15% of full load | 4.26% (0.943 mW idle, 22.12 mW over the frames, standard cells, routed netlist with its SPEF, TT) | `make idle-ratio`, r1 |
 | SLVT share | <= 32% of cells | 6.0% (4,079 of 68,054) | `make slvt-share`, r1 |
 | Gated flops | >= 95% | 99.83% (6,650 of 6,661) | `make gate-coverage`, r1 |
 | Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um | `make slice-check`, r1 |
