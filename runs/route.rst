@@ -147,4 +147,8 @@ multiply-accumulate) and recovers area everywhere shallower, so the
 writeback keeps no margin for its wires.
 
 The run was held at the start of detailed routing until r1's detailed
-routing had ended, since each takes about 22 GB.
+routing had ended, since each takes about 22 GB, and resumed from its saved
+global-route database with the flow's own steps at 8 threads. Its first two
+passes left 25,339 and then 3,787 violations, close to r1's 25,168 and
+3,501; it was still routing when this record was written, and its
+global-route database stays for the next session.
