@@ -89,8 +89,8 @@ after the tree and its repair ended at WNS +0.48 ps, and hold repair needed
    final | 0 | 48 | 8 | 1 | 15 | +0.0% | 0.484 | ... | u_core.u_requant.value_q[32]$_DFFE_PP_/D
    [INFO RSZ-0032] Inserted 1884 hold buffers.
 
-``make clock-share FLOW_VARIANT=r3 SIGNOFF_DB=.../r3/4_cts.odb`` counted the
-tree: on ``clk``, 20 clock gates with 46 buffers and 7 sinks above them and
+``scripts/clock_tree_share.tcl`` (``make clock-share``), run on r3's tree
+database, counted the tree: on ``clk``, 20 clock gates with 46 buffers and 7 sinks above them and
 589 buffers and 6,640 sinks below them; on ``pclk``, one gate with 8 buffers
 and 4 sinks above it and 14 buffers and 86 sinks below. With every gate
 closed, 93% of the ``clk`` tree's buffers stop::
