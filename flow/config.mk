@@ -84,3 +84,4 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_BUFFERED = 0
+export ECO_ROUNDS = 3

@@ -2,10 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
-# The global route of the flow, so that an incremental route below changes
-# only the guides of the nets that it takes up.
-read_guides $::env(RESULTS_DIR)/route.guide
-
 proc report_state { label } {
   puts "ECO $label"
   report_worst_slack -max -digits 1
@@ -36,21 +32,191 @@ proc net_signatures { block } {
 # The same extraction as sign-off, read into each corner by itself, and the
 # committed constraints read after it, so that the port budgets count from
 # the extracted tree.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input.spef
+proc extract { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
 }
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-report_state before
 
-# VT SWAPS
+# SLEW AND CAPACITANCE
+# The driver of each net with a slew or capacitance miss takes its SLVT
+# flavour where it has one: same outline and pins, so no wire changes, and a
+# stronger output. r5's misses lay on nets about 200 um long once routed, and
+# there the swap gains 10 to 16 ps of slew (BUFx3 at SS), so it clears only
+# the small misses (34 to 23 on r5); the rest stay for the buffered step.
+proc limit_violators { kind } {
+  set file [file join $::env(REPORTS_DIR) 5_4_eco_${kind}.rpt]
+  report_check_types -max_$kind -violators > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^\s*$} $line] || [regexp {^-+$} $line] || [regexp {^max (slew|capacitance)$} $line]
+         || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $line] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin] } {
+      close $channel
+      error "ECO: unparsed line in $file: $line"
+    }
+    lappend pins $pin
+  }
+  close $channel
+  return $pins
+}
+
+proc vt_swap { cell flavour } {
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base current] || $current eq $flavour } {
+    return 0
+  }
+  set other [get_lib_cells -quiet */${base}_ASAP7_75t_$flavour]
+  if { [llength $other] == 0 } {
+    return 0
+  }
+  replace_cell $cell [lindex $other 0]
+  return 1
+}
+
+proc repair_limits { } {
+  set pins [concat [limit_violators slew] [limit_violators capacitance]]
+  set drivers [dict create]
+  foreach name $pins {
+    set pin [get_pins $name]
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    incr swapped [vt_swap [get_cells $name] SL]
+  }
+  puts "ECO: $swapped drivers of [llength $pins] slew or capacitance misses swapped to SLVT"
+  return $swapped
+}
+
+# SETUP
+# On each path under the setup margin, worst first, every LVT cell of the
+# data path and the flops at both ends take their SLVT flavour, until no
+# path is under the margin or a pass changes nothing. Clock gates and
+# latches stay. The resizer's own Vt-swap move (repair_timing
+# -sequence vt_swap) is not used: on r5's routed database it took the wires
+# off the 89 nets around the 25 cells that it swapped, and without the
+# flow's guides loaded it crashed.
+proc repair_setup { } {
+  set margin $::env(ECO_SETUP_MARGIN)
+  set swapped 0
+  for { set pass 1 } { $pass <= 10 } { incr pass } {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [$end pin]]
+    }
+    set before $swapped
+    foreach name $ends {
+      set end [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+      if { [llength $end] == 0 || [$end slack] >= 1e-12 * $margin } {
+        continue
+      }
+      set cells {}
+      foreach pin [[$end path] pins] {
+        if { [get_property $pin direction] eq "output" } {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      set capture [get_cells -quiet -of_objects [$end pin]]
+      if { [llength $capture] > 0 } {
+        lappend cells $capture
+      }
+      foreach cell $cells {
+        if { [regexp {^(ICG|DHL|DLL)} [get_property [get_lib_cells -of_objects $cell] name]] } {
+          continue
+        }
+        incr swapped [vt_swap $cell SL]
+      }
+    }
+    puts "ECO setup pass $pass: [llength $ends] endpoints under $margin ps, [expr { $swapped - $before }] cells swapped to SLVT"
+    if { $swapped == $before } {
+      break
+    }
+  }
+  return $swapped
+}
+
+# HOLD
+# On each path with a hold miss, the SLVT cells whose setup slack exceeds the
+# setup margin twice over take their LVT flavour, which is slower; flops and
+# clock gates stay.
+proc repair_hold { } {
+  set keep [expr { 2.0 * $::env(ECO_SETUP_MARGIN) }]
+  set cells [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {^(DFF|SDF|ICG|DHL|DLL)} [get_property [get_lib_cells -of_objects $cell] name]] } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if { $setup eq "INF" || $setup > $keep } {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $cells] {
+    incr swapped [vt_swap [get_cells $name] L]
+  }
+  puts "ECO: $swapped cells on paths with a hold miss swapped to LVT"
+  return $swapped
+}
+
+# VT SWAPS, ROUND BY ROUND
 # A swap between the LVT and SLVT flavour of a cell keeps its outline and
-# pins, so the routed wires stay as they are.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
-report_state "after Vt swaps"
+# pins, so the routed wires stay as they are. Each round extracts again, since
+# r5's figures moved by up to 4 ps between the repair's own view after the
+# swaps and a new extraction (hold +2.1 to -0.3 ps).
+extract 5_4_eco_input
+report_state before
+proc masters { block } {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  set before [masters $block]
+  if { [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) } {
+    repair_setup
+  }
+  if { [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 } {
+    repair_limits
+  }
+  if { [sta::worst_slack -min] < 0.0 } {
+    repair_hold
+  }
+  set changed 0
+  dict for {name master} [masters $block] {
+    if { [dict get $before $name] ne $master } {
+      incr changed
+    }
+  }
+  puts "ECO round $round: $changed cells swapped"
+  if { $changed == 0 } {
+    break
+  }
+  extract 5_4_eco_round$round
+  report_state "after round $round"
+}
 
 proc violations { } {
   return [expr { [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0
@@ -59,16 +225,23 @@ proc violations { } {
 
 # BUFFERED REPAIR
 # Only when swaps leave a miss and ECO_BUFFERED is 1: buffers and new sizes
-# need legal places and new wires, and the detailed route below passes over
-# the whole die. Its placement estimate also replaces the extraction on every
-# net (r5: 357 hold buffers where the extraction saw no hold miss), so it is
-# off by default and a miss left here goes to sign-off as it is.
+# need legal places and new wires. The detailed route below routes every net
+# again from its guide, not only the changed ones (on the kit's gcd example a
+# detailed route of the routed database with no change at all rewrote 431 of
+# its 441 nets; with the guides of the untouched nets cleared, violations
+# rose from 4 to 74), so the step costs a whole detailed route. Its placement
+# estimate also replaces the extraction on every net (r5: 357 hold buffers
+# where the extraction saw no hold miss). It is therefore off by default, and
+# a miss left here goes to sign-off as it is.
 if { [violations] && $::env(ECO_BUFFERED) } {
   set before [net_signatures $block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # The global route of the flow, so that the incremental route below
+  # changes only the guides of the nets that it takes up.
+  read_guides $::env(RESULTS_DIR)/route.guide
   remove_fillers
   global_route -start_incremental
 
@@ -134,12 +307,18 @@ if { [violations] && $::env(ECO_BUFFERED) } {
 }
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+# Every net with two or more pins keeps a routed wire.
+set unrouted {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+       && [$net getWire] eq "NULL" } {
+    lappend unrouted [$net getName]
+  }
 }
-read_sdc $::env(FLOW_SDC)
+if { [llength $unrouted] > 0 } {
+  error "ECO: [llength $unrouted] nets without a routed wire, first [lrange $unrouted 0 4]"
+}
+extract 5_4_eco
 report_state after
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

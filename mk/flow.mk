@@ -125,9 +125,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done $(if $(wildcard $(
 
 # The sign-off command first, then every check of our own, so that one miss
 # does not hide the others. The target fails if either part failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/balclutha_npu.toml -D variant=$(FLOW_VARIANT) || status=1; \
+	signoff run signoff/balclutha_npu.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks clock-report clock-layers xcheck check-floorplan || status=1; \
 	exit $$status
 
