@@ -171,13 +171,37 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - not run
      - 
-   * - r5, ECO stage with Vt swaps first
-     - ECO; buffered step running
-     - -61.9 in, +1.9 after 25 Vt swaps
-     - 0 after swaps
-     - +2.1 ps after swaps
+   * - r5, ECO stage with the resizer's Vt swaps (void)
+     - ECO; the swaps took the wires off 89 nets
+     - -61.9 in, +1.9 after 25 Vt swaps (void)
+     - 0 after swaps (void)
+     - +2.1 ps after swaps (void)
      - 
      - not run
+     - 
+   * - r5e, ECO stage with its own Vt swaps (97beb41)
+     - ECO, one round and a new extraction
+     - -61.9 in, +10.3 after 229 swaps
+     - 0 after swaps
+     - +0.7 ps
+     - 
+     - 24 slew misses left
+     - 
+   * - r8, detailed route and ECO (97beb41)
+     - detailed route 1 h 56 min, 0 violations; ECO
+     - -20.5 in, +18.1 after 61 swaps
+     - -50.8 in, 0 after
+     - -1.7 in, -1.4 after (u_gru.u_sram/addr_in[1], FF)
+     - 
+     - 24 slew misses in, 15 after
+     - 
+   * - r9, r8's tree with long nets split at 90 um and port buffers at their pins
+     - global route (35 ps setup margin)
+     - +1.5
+     - 0
+     - 2,008 + 250 buffers
+     - 0
+     - 1,038 buffers on 861 long nets; 27 port buffers moved
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated

@@ -81,39 +81,76 @@ routed again (new nets are then estimated with the wire load model,
 EST-0027). Both rows above are from the first version of the stage, which
 went straight to buffers and new sizes.
 
-With Vt swaps first, r5 went from -61.9 ps to +1.9 ps (TNS 0) with 25 swaps
-and no new wire; hold moved from +4.2 to +2.1 ps, and the 34 slew misses were
-left for the buffered step::
+The Vt-swap figures of the stage's second version (r5: -61.9 ps to +1.9 ps
+with 25 swaps, commit e64c089) are void. That version used the resizer's own
+move (``repair_timing -sequence vt_swap``), and on the routed database the
+resizer took the wires off the nets around every cell that it swapped: the
+database it wrote had 89 signal nets without a wire (counted with odb on
+r5's 5_4_eco.odb; 5_3_fillcell.odb had none), and the extraction after it
+left them out, so their paths read fast. Without the flow's guides loaded the
+same command crashed (exit 139). A test on r5 showed that ``replace_cell``
+keeps every wire, with or without the guides.
+
+The stage now makes its own swaps with ``replace_cell`` (commit 97beb41):
+
+- setup: on each path under the 10 ps margin, worst first, every LVT cell of
+  the data path and the flops at both ends take their SLVT flavour, pass by
+  pass until no path is under the margin or a pass changes nothing;
+- slew and capacitance: the driver of each net with a miss takes its SLVT
+  flavour;
+- hold: on each path with a hold miss, SLVT cells whose setup slack exceeds
+  twice the setup margin go back to LVT;
+- after each round the layout is extracted again (ECO_ROUNDS, 3), and the
+  stage fails if any net with two or more pins has no wire.
+
+Extraction itself repeats exactly: two extractions of r5's routed database in
+one session gave the same 604,053 RC segments and the same file apart from
+its date line, and one swap changed neither.
+
+On r5 (run r5e, the frozen RTL's routed database of the previous flow)::
 
   ECO before
   worst slack max -61.9
   tns max -498.8
   worst slack min 4.2
-  [INFO RSZ-0051] Resized 25 instances: 0 up, 0 up match, 0 down, 25 VT
-  ECO after Vt swaps
-  worst slack max 1.9
+  ECO before: 34 slew and 0 capacitance violations
+  ECO setup pass 1: 57 endpoints under 10 ps, 199 cells swapped to SLVT
+  ECO setup pass 2: 0 endpoints under 10 ps, 0 cells swapped to SLVT
+  ECO: 30 drivers of 33 slew or capacitance misses swapped to SLVT
+  ECO round 1: 229 cells swapped
+  ECO after round 1
+  worst slack max 10.3
   tns max 0.0
-  worst slack min 2.1
-  ECO after Vt swaps: 34 slew and 0 capacitance violations
+  worst slack min 0.7
+  ECO after round 1: 24 slew and 0 capacitance violations
+
+A first version that left the flops out stopped at -8.8 ps (TNS -14.5 ps)
+with 20 endpoints whose data paths were SLVT throughout. The 24 slew misses
+that are left lie on nets of about 200 um of routed wire (two-pin nets
+between the placement's buffers, 114 to 136 um apart): routed, they were 1.5
+times their HPWL with a third on M2 and M3, and even a BUFx12f in SLVT left
+the worst at 362 ps against the 320 ps limit (``replace_cell`` trial of
+every buffer size on r5's extraction). They need a buffer, which the stage
+cannot add without a whole new detailed route (below), so the cause is taken
+up before routing (r9).
 
 Open
 ----
 
-- The buffered step with its own detailed route is not yet proven. On r1e it
-  was stopped after 14 minutes, when a whole detailed route of another run
-  beside it took the machine's memory: the stage's detailed route holds about
-  23 GB, as much as a full one, and passes over the whole die (20% of the
-  first pass in 14 minutes at 4 threads), so it must not run beside another
-  detailed route. On r5 without the flow's guides it went to a million
-  violations by half of its first pass and was stopped; with the guides the
-  resizer stopped on a net whose guide the router had left (RSZ-0074). New
-  nets are now estimated from placement in that step, but the estimate
-  replaces the extraction on every net: on r5 it then saw 2 slew misses
-  instead of 34, 15 setup misses after the swaps had left none, and 406 hold
-  misses against none, and inserted 357 hold buffers. That run was stopped
-  before its detailed route. The buffered step must keep the extracted
-  parasitics of the nets it does not touch, so it is not yet fit for use;
-  the margins at global route are meant to leave it nothing to do.
-- In the buffered step, Vt swaps keep their pins, but the stage routes their
-  nets again, because a net counts as changed whenever a cell on it changes
-  its master.
+- The buffered step (ECO_BUFFERED, off) is not fit for use. A detailed
+  route of a routed database routes every net again from its guide, not only
+  the changed ones: on the kit's gcd example, routed by the flow, a detailed
+  route with no change made rewrote the wires of 431 of its 441 nets, and
+  with the guides of the untouched nets cleared its violations rose from 4
+  to 74 before it was stopped. On this block that is a whole detailed route
+  (about 2 to 3 hours and 24 GB). Its repair also replaces the extraction:
+  with the flow's guides loaded the resizer estimates every net it looks at
+  from them (r5: 34 slew misses became 1 before any change, then it stopped
+  with RSZ-0074 on a net whose guide the router had left); with placement
+  estimates it saw 406 hold misses where the extraction saw none and added
+  357 hold buffers. Slew misses on long nets are therefore taken up at global
+  route, before the detailed route.
+- A hold miss whose data path is LVT throughout cannot be mended by a swap.
+  r5e ended at +0.7 ps; in the stage's second version a re-extraction after
+  the (void) resizer swaps had read -0.3 ps at u_wmem3.u_sram/we_in, on such
+  a path.

@@ -245,6 +245,38 @@ them), 17% fewer::
    [INFO DRT-0199]   Number of violations = 21147.
    [INFO DRT-0267] cpu time = 03:25:57, elapsed time = 00:27:04, memory = 20063.06 (MB), peak = 21371.28 (MB)
 
-The rest of r8's detailed route was still running at the end of the session
-and is lost with it; its global-route database stays to route again, so
-the whole route time with the new adjustments is not yet measured.
+That route was lost with the end of its session. Routed again from the
+same global-route database (same flow, 8 threads, with a global route of
+r9 and some ECO tests beside it), r8's detailed route took 1 h 56 min for
+the step (1 h 47 min in the router) and ended with no violation after 8
+passes; r5 took 2 h 52 min and ended with the one M4 marker that the
+floorplan's stack gap has since removed. Peak memory 24.2 GB::
+
+   [INFO DRT-0199]   Number of violations = 21147.   (pass 0, 31 min)
+   [INFO DRT-0199]   Number of violations = 2879.    (pass 1, 38 min)
+   [INFO DRT-0199]   Number of violations = 2044.    (pass 2, 23 min)
+   [INFO DRT-0199]   Number of violations = 68.      (pass 3, 11 min)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 7)
+   Elapsed time: 1:55:41[h:]min:sec. ... Peak memory: 24151840KB.
+
+.. list-table:: Detailed route before and after the layer adjustments
+   :header-rows: 1
+
+   * - Run
+     - Adjustments (M2 / M3 / above)
+     - First pass
+     - Passes
+     - Step time
+     - Violations left
+   * - r5
+     - 0.25 / 0.25 / 0.25 (stock)
+     - 25,339 in 38 min
+     - 49
+     - 2 h 52 min
+     - 1 (M4, SRAM stack)
+   * - r8
+     - 0.35 / 0.30 / 0.20
+     - 21,147 in 31 min
+     - 8
+     - 1 h 56 min
+     - 0
