@@ -175,7 +175,43 @@ proc repair_hold { } {
     incr swapped [vt_swap [get_cells $name] L]
   }
   puts "ECO: $swapped cells on paths with a hold miss swapped to LVT"
-  return $swapped
+
+  # At an SRAM pin the clock can move instead: the SRAM's own clock gate
+  # (SRAM_CLOCK_GATE, one for each SRAM) takes its SLVT flavour, so that
+  # the SRAM is clocked earlier against the flops that drive it. r8's one
+  # hold miss (-1.4 ps at u_gru.u_sram/addr_in[1], FF) had an LVT data path
+  # throughout and the SRAM clocked 84 ps after the launching flop.
+  set gates 0
+  foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    set sram [get_cells -quiet -of_objects [$end pin]]
+    if { [llength $sram] == 0 || ![[[sta::sta_to_db_inst $sram] getMaster] isBlock] } {
+      continue
+    }
+    set clock_path [$end target_clk_path]
+    if { $clock_path eq "NULL" } {
+      continue
+    }
+    # The clock path's pin on the SRAM, and the cell that drives its net.
+    set gate ""
+    foreach pin [$clock_path pins] {
+      if { [string first "[get_full_name $sram]/" [get_full_name $pin]] == 0 } {
+        set gate_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if { [llength $gate_pin] == 1 } {
+          set gate [get_cells -of_objects $gate_pin]
+        }
+      }
+    }
+    if { $gate eq "" || ![string match "ICG*" [get_property [get_lib_cells -of_objects $gate] name]] } {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $gate_pin] -filter "direction == input"]
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    incr gates [vt_swap $gate SL]
+  }
+  puts "ECO: $gates SRAM clock gates swapped to SLVT for hold at their SRAM"
+  return [expr { $swapped + $gates }]
 }
 
 # VT SWAPS, ROUND BY ROUND
