@@ -354,7 +354,41 @@ foreach net [$block getNets] {
 if { [llength $unrouted] > 0 } {
   error "ECO: [llength $unrouted] nets without a routed wire, first [lrange $unrouted 0 4]"
 }
+# The database is written from a fresh copy of the routed one, with only
+# the swaps applied: extraction rewrites the wires that it reads in memory
+# (r8's database written after it had extra shapes on most nets, and the
+# sign-off command then found 15,310 M2 minimum-area and 27,144 V1
+# enclosure markers that the router's own check had not).
+if { !([violations] && $::env(ECO_BUFFERED)) } {
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set routed_block [[$routed getChip] getBlock]
+  set applied 0
+  foreach inst [$block getInsts] {
+    set copy [$routed_block findInst [$inst getName]]
+    if { $copy eq "NULL" } {
+      error "ECO: [$inst getName] is not in the routed database"
+    }
+    set master [[$inst getMaster] getName]
+    if { [[$copy getMaster] getName] ne $master } {
+      set new [$routed findMaster $master]
+      if { $new eq "NULL" } {
+        error "ECO: no master $master in the routed database"
+      }
+      if { ![$copy swapMaster $new] } {
+        error "ECO: $master does not fit [$inst getName]"
+      }
+      incr applied
+    }
+  }
+  if { [llength [$routed_block getInsts]] != [llength [$block getInsts]] } {
+    error "ECO: instance count changed without a buffered repair"
+  }
+  puts "ECO: $applied swaps applied to a fresh copy of the routed database"
+  odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 extract 5_4_eco
 report_state after
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
