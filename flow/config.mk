@@ -77,6 +77,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export GRT_SETUP_MARGIN = 35
 export GRT_SLEW_MARGIN = 20
 export GRT_CAP_MARGIN = 20
+export GRT_MAX_WIRE_LENGTH = 90
+export PORT_BUFFER_DISTANCE = 10
+# As DETAIL_PLACEMENT_ARGS at placement, which the stage does not read
+export GRT_MAX_DISPLACEMENT = 40 100
 
 # ECO
 export ECO_SETUP_MARGIN = 10

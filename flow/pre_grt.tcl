@@ -18,3 +18,83 @@ set_routing_layers -clock M4-M5
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(GRT_CAP_MARGIN)
+
+# PORT BUFFERS
+# The buffer that alone drives an output port stands next to the port's pin,
+# so that the wire between the block's last cell and its pin is short. r1 and
+# r8 had res_tdata[25] to res_tdata[31]'s buffers 50 to 61 um south of their
+# pins, and the block's timing models, which leave that wire's resistance
+# against the outside load out, were then early by up to 8.3 ps.
+proc ::place_port_buffers { distance } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if { [llength $iterms] != 1 || [llength [$net getBTerms]] != 1 } {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if { ![$master isCore] || ![string match "BUF*" [$master getName]] } {
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set px [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set py [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set box [$inst getBBox]
+    set cx [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set cy [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    if { abs($px - $cx) + abs($py - $cy) <= [ord::microns_to_dbu $distance] } {
+      continue
+    }
+    # Just inside the core at the pin; the legalizer below finds the site.
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr { min(max($px - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+    set y [expr { min(max($py - $height / 2, [$core yMin]), [$core yMax] - $height) }]
+    $inst setLocation $x $y
+    lappend moved [$inst getName]
+  }
+  puts "Port buffers moved next to their pins: [llength $moved]"
+  if { [llength $moved] > 0 } {
+    detailed_placement
+  }
+}
+place_port_buffers $::env(PORT_BUFFER_DISTANCE)
+
+# LONG NETS
+# Extracted after detailed routing, r5's 34 slew misses were all on nets of
+# cells 114 to 136 um apart (HPWL), mostly two-pin nets between the
+# placement's buffers: routed, they were about 1.5 times as long as their
+# HPWL with a third of the length on M2 and M3, so their resistance came to
+# twice the global route's estimate. The repair at global route therefore
+# splits every net driven by a standard cell that is longer than
+# GRT_MAX_WIRE_LENGTH. Nets driven by the SRAMs keep their length: their
+# slews passed, and a buffer there would add its delay to the read paths.
+proc ::repair_design_helper { } {
+  puts "Perform buffer insertion and gate resizing (long nets split at $::env(GRT_MAX_WIRE_LENGTH) um)..."
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    foreach net [get_nets -quiet -of_objects $outputs] {
+      lappend held $net
+    }
+  }
+  puts "Nets driven by the SRAMs, held: [llength $held]"
+  set_dont_touch $held
+  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+    -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+  unset_dont_touch $held
+  # Buffers on nets across the 84 um SRAM band land over the macros: the
+  # legalizer must be allowed to lift them clear, as at placement (the
+  # stage's own legalization after this allows 27 um).
+  log_cmd detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+}
