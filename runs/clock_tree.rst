@@ -95,7 +95,40 @@ put on a long clock wire (``wire14341``, ``max_length14342``) and that
 first made the gate later (+19.8 to +45.5 ps against its target); two more
 moves brought it to -7.3 ps. r8 needed 2,008 hold buffers against r5c's
 1,211; r8 differs in its netlist and in the clock wire estimate (33 instead
-of 19 ohm/um), and the cause has not been looked into.
+of 19 ohm/um). Read on r8's tree database (4_cts.odb), by what each hold
+buffer drives: 792 drive a flop's scan input directly and 473 another hold
+buffer (chains), 101 a flop's D, 95 SRAM pins and about 550 logic on the
+way to these. Most are on the shift paths between flops of different gate
+groups, as expected with the gated groups spread by up to 37 ps; the
+netlist-for-netlist comparison with r5c was not made.
+
+Routed and signed off, r8's tree showed two faults of this tree step and of
+the tree builder (sign-off of r8, function mode):
+
+- ``u_gru.u_gate.u_icg/CLK`` slewed 338 ps at SS (limit 320 ps): the step
+  had hung u_gru's gate on ``clknet_leaf_4_clk``, whose driver stands 118 um
+  from the gate (net 163 x 66 um, 5 sinks), and the SRAM was then clocked
+  84 ps after the flops that drive it at FF (236.5 ps at the gate against
+  166.1 ps at ``u_core.u_gru.mem_addr[1]``'s clock pin), which cost a hold
+  miss of 1.4 ps at its address pin before the ECO swapped the gate to SLVT.
+- ``u_core.u_requant.scale_q[1][57]/CLK`` slewed 142 ps at TT (limit 60 ps):
+  the tree builder had put that flop on a leaf buffer 152 um west of it,
+  whose 11 other flops stood within 20 um.
+
+Both are fixed in the tree step (commit 340bdca): a flop more than
+CLOCK_SINK_MAX_DISTANCE (50 um) from its leaf buffer moves to the nearest
+leaf below the same gate, and a gate move is undone when the estimated slew
+at the gate's clock input passes SRAM_GATE_MAX_SLEW (80 ps at SS). On r8's
+placement (run r10)::
+
+  Far sink u_core.u_fetch.patch_q\[10\]$_DFFE_PP_: 55.3 um from clkbuf_leaf_57_u_core.seq_clk, moved to clkbuf_leaf_59_u_core.seq_clk at 4.8 um
+  Far sink u_core.u_requant.scale_q\[1\]\[57\]$_DFFE_PP_: 151.6 um from clkbuf_leaf_52_u_core.requant_clk, moved to clkbuf_leaf_51_u_core.requant_clk at 5.0 um
+  Far sink u_core.u_requant.round_channel_q\[0\]$_DFFE_PP_: 60.2 um from clkbuf_leaf_8_u_core.requant_clk, moved to clkbuf_leaf_7_u_core.requant_clk at 16.2 um
+  SRAM clock u_gru.u_sram/clk: not moved ahead of wire14341, its clock input would slew 233.1 ps; 19.8 ps after its target
+  SRAM clock u_map0.u_sram/clk: not moved ahead of delaybuf_14_clk, its clock input would slew 89.1 ps; 23.6 ps after its target
+
+The tree's repair then met setup (+0.38 ps) with 2,226 hold buffers. r10
+has not been routed.
 
 Open
 ----
