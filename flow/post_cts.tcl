@@ -4,6 +4,67 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# FAR SINKS
+# The tree builder can leave a flop on a leaf net whose driver stands far
+# off: r8 clocked u_core.u_requant.scale_q[1][57] from a leaf buffer 152 um
+# west of it while the net's 11 other flops stood within 20 um, and routed,
+# that clock pin slewed 142 ps at TT against the 60 ps limit. A flop further
+# than CLOCK_SINK_MAX_DISTANCE from its leaf buffer moves to the nearest
+# leaf buffer below the same clock gate (or clock port).
+proc gate_above { net } {
+  while { [$net getBTerms] eq "" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc distance { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [ord::dbu_to_microns [expr { abs($ax - $bx) + abs($ay - $by) }]]
+}
+
+set block [ord::get_db_block]
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_leaf_* [$inst getName]] } {
+    dict lappend leaves [gate_above [[$inst findITerm Y] getNet]] $inst
+  }
+}
+set moved 0
+dict for {gate buffers} $leaves {
+  foreach buffer $buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set flop [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match SDFH* [[$flop getMaster] getName]]
+           || [distance $flop $buffer] <= $::env(CLOCK_SINK_MAX_DISTANCE) } {
+        continue
+      }
+      set nearest $buffer
+      foreach other $buffers {
+        if { [distance $flop $other] < [distance $flop $nearest] } {
+          set nearest $other
+        }
+      }
+      if { $nearest ne $buffer } {
+        puts [format "Far sink %s: %.1f um from %s, moved to %s at %.1f um" [$flop getName] \
+          [distance $flop $buffer] [$buffer getName] [$nearest getName] [distance $flop $nearest]]
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+}
+puts "Far sinks moved: $moved"
+if { $moved > 0 } {
+  estimate_parasitics -placement
+}
+
 # REGISTER TREES
 # The tree builder clocks the flops that no gate reaches (synchronisers and
 # the unpacker's wake flop) from a tree of their own, behind a chain of delay
@@ -134,8 +195,14 @@ foreach top [$block getInsts] {
     set lead_target [expr { $target - $::env(SRAM_CLOCK_LEAD) }]
     trim_chain $label [own_delay_buffers [$gate findITerm CLK]] $macros $lead_target
 
-    # A gate still late is hung one buffer higher on the tree.
+    # A gate still late is hung one buffer higher on the tree, unless the
+    # net above is so long that the gate's clock input would slew past
+    # SRAM_GATE_MAX_SLEW (estimated at SS): r8 hung u_gru's gate on a leaf
+    # net whose driver stood 118 um away, and once routed its clock input
+    # slewed 338 ps against the 320 ps limit and the SRAM was clocked 84 ps
+    # after the flops that drive it (FF).
     set clock_pin [$gate findITerm CLK]
+    set clock_input [get_pins [$gate getName]/CLK]
     while { [mean_arrival $macros] - $lead_target > 15.0 } {
       set output [[$clock_pin getNet] getFirstOutput]
       if { $output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
@@ -143,12 +210,22 @@ foreach top [$block getInsts] {
       }
       set driver [$output getInst]
       set before [mean_arrival $macros]
+      set lower [$clock_pin getNet]
       set higher [[$driver findITerm A] getNet]
       $clock_pin disconnect
       $clock_pin connect $higher
       estimate_parasitics -placement
-      puts [format "%s: gate moved ahead of %s, %.1f ps to %.1f ps after its target" $label \
-        [$driver getName] [expr { $before - $lead_target }] [expr { [mean_arrival $macros] - $lead_target }]]
+      set slew [get_property $clock_input slew_max]
+      if { $slew > $::env(SRAM_GATE_MAX_SLEW) } {
+        $clock_pin disconnect
+        $clock_pin connect $lower
+        estimate_parasitics -placement
+        puts [format "%s: not moved ahead of %s, its clock input would slew %.1f ps; %.1f ps after its target" \
+          $label [$driver getName] $slew [expr { [mean_arrival $macros] - $lead_target }]]
+        break
+      }
+      puts [format "%s: gate moved ahead of %s, %.1f ps to %.1f ps after its target, clock input slew %.1f ps" \
+        $label [$driver getName] [expr { $before - $lead_target }] [expr { [mean_arrival $macros] - $lead_target }] $slew]
     }
   }
 }
