@@ -89,8 +89,9 @@ Hand-off views
 into ``build/views/<variant>/``. It depends on the flow's ``final`` target, so
 ``make signoff`` builds them as well. The LEF and the two Liberty models are
 also committed in ``views/``, and sign-off compares them with the ones just
-built. After a run that changes them we copy the new ones there with ``make
-update-views`` and commit them. On run r1 the views took 10 to 15 minutes
+built. After a run that changes them, ``make update-views`` copies the new
+ones there, to be committed. The committed views are run r9's. On run r1
+the views took 10 to 15 minutes
 with two threads, depending on the load of the machine. The slice placement
 script and its run record are part of the repository itself.
 
@@ -187,7 +188,9 @@ in the own-check table of the verification note. A model of the other corner
 fails at 195 ports, which shows that the check can fail. The check took 6
 to 9 minutes on run r1, most of it in the two flat sessions.
 
-Worst arc of each group on run r1, in ps:
+Worst arc of each group on run r9, in ps (``make liberty-check
+FLOW_VARIANT=r9``; the flat figures are the block's own timing, the gap is
+model minus flat at the port where the two part most):
 
 .. list-table::
    :header-rows: 1
@@ -195,43 +198,42 @@ Worst arc of each group on run r1, in ps:
    * - Arc
      - SS flat
      - SS model
-     - SS flat, derated
+     - SS gap
      - FF flat
      - FF model
-     - FF flat, derated
+     - FF gap
    * - Map setup (``map_*``)
-     - 168.65
-     - 168.68
-     - 205.10
-     - 52.94
-     - 52.96
-     - 74.64
+     - 140.78
+     - 140.88
+     - +1.12
+     - 76.32
+     - 76.41
+     - +0.93
    * - Map hold (``map_*``)
-     - 205.52
-     - 205.18
-     - 225.72
-     - 154.82
-     - 154.68
-     - 168.04
+     - 182.86
+     - 182.28
+     - -1.38
+     - 146.91
+     - 146.56
+     - -1.02
    * - Clock-to-output (``res_*``)
-     - 499.39
-     - 498.76
-     - 524.36
-     - 299.82
-     - 299.29
-     - 314.82
+     - 483.62
+     - 483.11
+     - -1.01
+     - 287.86
+     - 287.40
+     - -0.98
    * - APB setup (``psel``, ``paddr``, ``pwdata``)
-     - 206.30
-     - 209.78
-     - 229.54
-     - 104.67
-     - 107.48
-     - 118.54
+     - 218.93
+     - 220.36
+     - +1.43
+     - 110.60
+     - 111.59
+     - +0.99
 
-The largest gap of a single port is 1.6 ps on the map ports and 3.5 ps on the
-APB ports. The check fails on r1 at ``res_tdata[25]`` to ``res_tdata[31]``,
-whose model clock-to-output is early by up to 5.6 ps at SS (two ports) and
-8.3 ps at FF (seven ports). The output buffers of these bits were placed 57
-to 61 um south of their pins, and the model does not see the resistance of
-that wire against the SoC's load. Output buffers placed beside their pins
-would remove the gap.
+Both models pass within the 5 ps tolerance. On r1 the check had failed at
+``res_tdata[25]`` to ``res_tdata[31]``, whose model clock-to-output was early
+by up to 5.6 ps at SS and 8.3 ps at FF: their output buffers stood 57 to 61
+um south of their pins, and the model does not see the resistance of that
+wire against the SoC's load. Global routing now moves the buffer that alone
+drives an output port next to its pin (run r9: 27 buffers moved).

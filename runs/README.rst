@@ -195,6 +195,14 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - 24 slew misses in, 15 after
      - 
+   * - r8, sign-off (ECO of a3e59fb)
+     - whole sign-off run with --record
+     - +18.1 (SS)
+     - 0
+     - +2.3 ps (FF)
+     - 0 routing markers, DRC and LVS pass
+     - clock slew 142 ps at one flop; 1 pin over 320 ps at SS, 15 at FF
+     - 65,640 placed
    * - r9, r8's tree with long nets split at 90 um and port buffers at their pins
      - global route (35 ps setup margin)
      - +1.5
@@ -202,6 +210,22 @@ detailed routing and DRC were not run at this point of the flow.
      - 2,008 + 250 buffers
      - 0
      - 1,038 buffers on 861 long nets; 27 port buffers moved
+     - 
+   * - r9, detailed route and ECO (75f1235)
+     - detailed route 2 h 20 min, 0 violations; ECO
+     - -11.5 in, +11.4 after 10 swaps
+     - -43.9 in, 0 after
+     - +2.3 ps
+     - 0
+     - 1 slew miss in and after (r8: 24 in)
+     - 
+   * - r10, r8's placement with far flops moved and SRAM gates held low (340bdca)
+     - global route (35 ps setup margin)
+     - -27.0
+     - -409.6
+     - 2,226 + 285 buffers
+     - 
+     - 3 far flops moved; u_gru's and u_map0's gates not hung higher
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated

@@ -134,6 +134,32 @@ every buffer size on r5's extraction). They need a buffer, which the stage
 cannot add without a whole new detailed route (below), so the cause is taken
 up before routing (r9).
 
+On the closure runs (stage of a3e59fb, with the SRAM gate swap and the
+fresh-copy write):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - In: setup / TNS / hold / slew misses
+     - Swaps
+     - Out: setup / hold / slew misses
+     - Sign-off
+   * - r8
+     - -20.5 ps / -50.8 ps / -1.7 ps / 24
+     - 59 setup, 2 slew drivers, 1 SRAM gate (u_gru, for hold)
+     - +18.1 ps / +2.3 ps / 15
+     - +18.1 ps SS, +2.3 ps FF: equal to the stage
+   * - r9 (long nets split at global route)
+     - -11.5 ps / -43.9 ps / +2.3 ps / 1
+     - 9 setup, 1 slew driver
+     - +11.4 ps / +2.3 ps / 1
+     - see ``runs/signoff.rst``
+
+On r8 the remaining hold miss (-1.4 ps at ``u_gru.u_sram/addr_in[1]``, FF)
+had an LVT data path throughout; swapping u_gru's own SRAM gate to SLVT
+clocked the SRAM earlier and took it to +2.3 ps, with setup unchanged.
+
 Open
 ----
 

@@ -1,3 +1,113 @@
+Sign-off, run r9
+================
+
+Run r9 is r8's placement and tree with the global route of ``75f1235`` (nets
+longer than 90 um split, output port buffers next to their pins), routed
+again, and the ECO stage, final report and GDS of the same commit; its views
+were renewed with ``make update-views`` before the run::
+
+   signoff run signoff/balclutha_npu.toml -D variant=r9 --record
+
+It took about 26 minutes beside other runs, and wrote ``runs/signoff.csv``.
+The check lines and the open items are in ``runs/signoff_r9.txt``.
+
+::
+
+   SIGNOFF OPEN balclutha_npu (not signed off): 27 passed; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r8
+     - r9
+   * - Setup, function, SS / TT / FF
+     - +18.1 / +164.5 / +217.0 ps
+     - +11.4 / +156.5 / +227.6 ps
+   * - Hold, worst corner
+     - +2.3 ps (FF)
+     - +2.3 ps (FF)
+   * - Port skew / clock skew
+     - 39.2 / 102.4 ps
+     - 38.5 / 120.4 ps
+   * - Clock slew over 60 ps (TT)
+     - 1 pin, 142.0 ps
+     - 1 pin, 172.5 ps (the same flop)
+   * - Signal slew over 320 ps
+     - 1 pin at SS and TT, 15 at FF
+     - 1 pin at SS (``wire17167/A``, 339 ps)
+   * - Placed cells / wire
+     - 65,640 / 653 mm
+     - 66,590 / 657 mm
+   * - Power at TT / IR drop
+     - 42.55 mW / 0.91%
+     - 42.85 mW / 0.93%
+
+Sign-off, run r8
+================
+
+The frozen RTL (``d67d459``) with every closure change of synthesis, floor
+plan, tree and global route (run r8: placed and tree built at the content of
+``6457651``, detailed route in a later session), the ECO stage of
+``a3e59fb`` and the final report and GDS of the same commit::
+
+   signoff run signoff/balclutha_npu.toml -D variant=r8 --out build/signoff/r8rec --record
+
+It took about 35 minutes beside other runs. The check lines and the failing
+items are in ``runs/signoff_r8.txt``; ``runs/signoff.csv`` holds its 20
+recorded figures.
+
+::
+
+   SIGNOFF FAIL balclutha_npu (not signed off): 21 passed; failed: gatesim,
+   equiv, rtl, routing, slack, rebuilt, record; open: clocks, electrical;
+   not applicable: frozen, antenna, levels, faults
+
+gatesim, equiv, rtl, routing, slack and record failed only on their pending
+rows ("nothing fails under the pending row"): every item under them passed,
+and the rows were removed. Against r1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r1
+     - r8
+   * - Setup, function, SS / TT / FF
+     - -62.1 ps (TNS -606 ps) / +76.2 / +149.6 ps
+     - +18.1 / +164.5 / +217.0 ps
+   * - Hold, worst corner
+     - +2.0 ps
+     - +2.3 ps (FF)
+   * - Gate-level bench, synthesised and final netlists
+     - final passes, synthesised unknown from every start
+     - both pass
+   * - Equivalence (final = synthesised, final = RTL)
+     - 6,661 and 191 registers differ
+     - pass
+   * - Routing rules / DRC / LVS
+     - 1 M4 marker / pass / pass
+     - 0 / pass (0 markers) / pass
+   * - Port skew / clock slew
+     - 56.5 ps / 63.1 ps
+     - 39.2 ps / 142.0 ps at one flop (``u_core.u_requant.scale_q[1][57]``)
+   * - Signal slew over 320 ps
+     - 67 pins at SS
+     - 1 at SS and TT (``u_gru.u_gate.u_icg/CLK``, 340 ps), 15 at FF
+   * - Power at TT / IR drop
+     - 42.45 mW / 0.91%
+     - 42.55 mW / 0.91%
+
+The two slew faults come from the tree (``runs/clock_tree.rst``): a flop on a
+leaf buffer 152 um away, and an SRAM gate hung on a leaf net whose driver
+stands 118 um off. The first run of this sign-off read a database whose wires
+the ECO stage had written after its extraction, and found 15,310 M2
+minimum-area and 27,144 V1 enclosure markers and an LVS item failing; the
+stage now writes a fresh copy of the routed database with only the swaps
+(``runs/eco.rst``), and the figures above are from that database. The
+committed LEF and Liberty views were r1's, so ``rebuilt`` failed.
+
 Sign-off, run r1
 ================
 

@@ -8,36 +8,53 @@ dense layer, a 48-unit GRU whose state carries across frames and a 16-class
 output layer. The block `balclutha_npu` is one flat ASAP7 level with ten SRAM
 macros, built for 1.0 GHz.
 
-![Routed layout of run r1: the macro band along the south edge, logic above it](runs/r1_final.png)
+![Routed layout of run r9: the macro band along the south edge, logic above it](runs/r9_final.png)
 
-**Status: not signed off.** The full design has been taken to a routed,
-filled GDS (run r1) and through a whole `signoff run`, whose verdict is
-SIGNOFF FAIL: 16 checks pass, and setup, clock skew and slew, signal slew,
-one routing marker, the netlist comparisons and the synthesised-netlist
-simulation do not (`runs/signoff.rst`). The open items, each with its
-figure and the fix that is in place for it, are in `signoff/pending`.
+**Status: SIGNOFF OPEN, not signed off.** The frozen RTL has been taken
+through the whole flow and the whole `signoff run` (run r9, flow of commit
+`75f1235`, recorded with `--record` in `runs/signoff.csv`):
 
-Closure of the frozen RTL is under way. Each class of r1's failures has a
-fix in the flow, and none of them has yet been through the sign-off command:
+    SIGNOFF OPEN balclutha_npu (not signed off): 27 passed; open: clocks, electrical;
+    not applicable: frozen, antenna, levels, faults, record
+
+Closed on r9: setup and hold at every corner in both modes, routing rules,
+DRC, LVS, the gate-level bench on the synthesised and final netlists, both
+netlist equivalences, port skew, power, IR drop, crossings, constraints and
+the rebuilt hand-off views; of the own checks, slice placement, scan shift,
+clock-gate coverage, SLVT share and the Liberty comparison pass. Open, each
+with its cause and the fix in the flow (`signoff/pending`):
+
+- clock slew at one flop, `u_core.u_requant.scale_q[1][57]/CLK`, 172.5 ps at
+  TT against 60 ps: the tree builder put it on a leaf buffer 152 um away. The
+  tree step now moves such flops to the nearest leaf of their gate (`2cd4ccd`,
+  run r10 at global route, not routed);
+- signal slew at one pin, `wire17167/A`, 339 ps at SS against 320 ps: a
+  BUFx12 in the channel between two weight SRAMs driven over 71 um by a
+  BUFx3. The ECO stage can only swap Vt (a buffer costs a whole new detailed
+  route), so this needs a fix before routing in the next run.
+
+The next routed run is not started: with the tree step of `2cd4ccd`, r10's global
+route read -27.0 ps against r9's +1.5 ps, because u_gru's SRAM gate is no
+longer hung on the far leaf net that caused r8's 340 ps slew, and the SRAM is
+then clocked later (`runs/clock_tree.rst`). That gate needs a buffered branch
+of its own. Release 1.0 is not made: a clean-checkout `make signoff` is due
+once these two are closed.
+
+Closure of the frozen RTL, by class (records in `runs/`):
 
 - Netlist consistency: synthesis ties the scan flops' SE and SI to `scan_en`,
   and register arrays are mapped to flops before Yosys's memory passes
-  (`runs/netlist.rst`).
-- Setup: the repair at global route keeps the 33 to 36 ps that r1 and r5 lost
-  once routed and extracted, and `make eco` repairs the routed database with
-  extracted parasitics. Its first reading of r1 equals sign-off's (-62.1 ps,
-  TNS -606 ps, hold +2.1 ps against sign-off's +2.0 ps), and on the frozen RTL's routed r5
-  it took setup from -61.9 to +1.9 ps with 25 Vt swaps and no new wire
-  (`runs/eco.rst`).
-- Clocks: the SRAM gates are sized to x5, and after the tree the free flops
-  are brought to the gated flops' mean and the SRAMs just ahead of it
-  (`runs/clock_tree.rst`).
-- Routing: two rows between the stacked SRAMs, and global-route layer
-  adjustments (`runs/route.rst`).
-
-Run r8 (the frozen RTL with every synthesis and flow change) is the candidate
-for sign-off. Its global route ended at -8.7 ps (r5: -28.8 ps) with no
-overflow, and its detailed route had not been run when this was written.
+  (`runs/netlist.rst`); gatesim, equiv and rtl pass on r8.
+- Setup: the repair at global route keeps a 35 ps margin, and `make eco`
+  swaps cells between LVT and SLVT on the extracted routed database, round by
+  round, without touching a wire (r8: -20.5 to +18.1 ps; `runs/eco.rst`).
+  The resizer's own swap move took wires off 89 nets, and extraction rewrote
+  the wires it read; the stage avoids both.
+- Clocks: SRAM gates x5, free flops at the gated mean, SRAMs ahead of it;
+  port skew 39.2 ps on r8 (r1: 56.5 ps) (`runs/clock_tree.rst`).
+- Routing: 0.54 um between the stacked SRAMs and layer adjustments; r8 routed
+  in 1 h 56 min with no violation (r5: 2 h 52 min, one marker)
+  (`runs/route.rst`).
 
 ## RTL freeze
 
@@ -47,40 +64,53 @@ floorplan gave that RTL a die of **270.918 x 135.540 um, 36,720 um2**
 fixed there (`DIE_WIDTH_UM`, `DIE_HEIGHT_UM`) rather than sized from each
 netlist. From here an RTL change needs a reason from a report, a review or a
 failing test. Run r1 predates the freeze by one change (the registered
-register-read response); runs r5 to r8 are the frozen RTL.
+register-read response); runs r5 to r10 are the frozen RTL.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | sign-off bench, r1 at `42daaa7`; function checks at `d67d459` |
-| `clk` setup at SS, function | slack >= 0 | -62.1 ps, TNS -606 ps over 38 endpoints (signed off); r5 -28.8 ps at global route, -61.9 ps routed and extracted, r8 -8.7 ps at global route, +1.9 ps after the ECO stage's 25 Vt swaps (not signed off) | r1 at `42daaa7`; r5 at `d67d459`, ECO at `e64c089` |
-| Setup at TT and FF, function | slack >= 0 | +76.2 ps, +149.6 ps | sign-off, r1 |
-| Shift mode setup | slack >= 0 | +5.58 ns at SS | sign-off, r1 |
-| Hold, both modes, every corner | slack >= 0 | met, worst +2.0 ps | sign-off, r1 |
-| Clock port skew / clock slew | 50 ps / 60 ps | 56.5 ps at SS / 63.1 ps at TT, both at `u_unpack.valid_seen_q` (make clock-report on r1: `clk` mean insertion 323.2 ps, skew 116.1 ps over 21 gate groups at SS, the weight SRAMs clocked 52 ps after the flops that take their data); on r5's placement the new tree steps bring the free flops to the gated mean (+25.0 to 0.0 ps) | sign-off and clock report, r1; r5c with the tree steps of `a216700` |
-| Signal slew | 320 ps | 67 pins over at SS, worst 404 ps | sign-off, r1 |
-| Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, 53.0% (r5), 52.7% (r8), aspect 1.999 | floorplan check, r5 at `d67d459`, r8 at `6457651` |
+| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | r9 sign-off, `75f1235` (sign-off bench) |
+| `clk` setup at SS, function | slack >= 0 | +11.4 ps (r8: +18.1 ps; r1: -62.1 ps) | r9 sign-off, `75f1235` |
+| Setup at TT and FF, function | slack >= 0 | +156.5 ps, +227.6 ps | r9 sign-off, `75f1235` |
+| Shift mode setup | slack >= 0 | +5.57 ns at SS | r9 sign-off, `75f1235` |
+| Hold, both modes, every corner | slack >= 0 | met, worst +2.3 ps (FF, function) | r9 sign-off, `75f1235` |
+| Clock port skew | 50 ps | 38.5 ps (r1: 56.5 ps) | r9 sign-off, `75f1235` |
+| Clock slew | 60 ps at TT | **open**: 172.5 ps at one flop, `u_core.u_requant.scale_q[1][57]/CLK` (tree builder, fixed in the tree step since `2cd4ccd`, not routed); all other clock pins within | r9 sign-off, `75f1235` |
+| Clock tree, by gate group (`make clock-report`) | figures | r1: `clk` mean insertion 323.2 ps, skew 116.1 ps over 21 gate groups at SS; r9: clock skew 120.4 ps in sign-off; the report on r9 had not finished when this was written | r1; r9 sign-off, `75f1235` |
+| Signal slew | 320 ps | **open**: one pin, `wire17167/A`, 339 ps at SS (r8: 1 pin at SS, 15 at FF; r1: 67 at SS) | r9 sign-off, `75f1235` |
+| Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, aspect 1.999 | r9 sign-off, `75f1235`; floorplan check r5, r8 |
 | Pins | maps west, results east, APB and scan north | met (floorplan check) | r5, `d67d459` |
-| Signal layers | M2 to M7, M8 and M9 power | met; 670 mm of wire on M2 to M7 | sign-off, r1 |
-| DRC | no marker | pass on 79 of 392 windows drawn by the command | sign-off, r1 |
-| Routing rules | no marker | 1 M4 spacing marker (r1, and r5 after its detailed route); the stacked SRAMs now stand 0.54 um apart, not yet routed | sign-off, r1; r5's route |
-| LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | sign-off, r1 |
-| Power | reported at TT | 42.45 mW over the frames (20.11 mW the macros' stated figures) | sign-off, r1 |
-| Static IR drop | <= 2% per rail | 0.91% (6.36 mV) | sign-off, r1 |
-| Idle power | <= 15% of full load | 4.26% (0.943 mW idle, 22.12 mW over the frames, standard cells, routed netlist with its SPEF, TT) | `make idle-ratio`, r1 |
-| SLVT share | <= 32% of cells | 6.0% (4,079 of 68,054) | `make slvt-share`, r1 |
-| Gated flops | >= 95% | 99.83% (6,650 of 6,661) | `make gate-coverage`, r1 |
-| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um | `make slice-check`, r1 |
-| Scan shift | every chain shifts | 8 chains pass on the final netlist | `make scan-shift`, r1 |
+| Signal layers | M2 to M7, M8 and M9 power | met; 657 mm of wire on M2 to M7, 725,482 vias | r9 sign-off, `75f1235` |
+| DRC | no marker | pass, 0 markers | r9 sign-off, `75f1235` |
+| Routing rules | no marker | pass, 0 (detailed route 2 h 20 min, 0 violations) | r9 sign-off, `75f1235` |
+| LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | r9 sign-off, `75f1235` |
+| Power | reported at TT | 42.85 mW over the frames (20.09 mW the macros' stated figures) | r9 sign-off, `75f1235` |
+| Static IR drop | <= 2% per rail | 0.93% (6.49 mV) | r9 sign-off, `75f1235` |
+| Idle power | <= 15% of full load | 4.26% (r1, routed netlist with its SPEF, TT); not measured on r9 this session | `make idle-ratio`, r1 |
+| SLVT share | <= 32% of cells | 7.1% (4,737 of 66,590) | `make slvt-share`, r9 |
+| Gated flops | >= 95% | 99.83% (6,602 of 6,613) | `make gate-coverage`, r9 |
+| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um, none missing | `make slice-check`, r9 |
+| Scan shift | every chain shifts | 8 chains pass on the final netlist | `make scan-shift`, r9 |
 | Four-state reset | no control output unknown | pass | `make xcheck`, `d67d459` |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | sign-off function checks, `d67d459` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | sign-off function checks, `b8a113a` |
-| Gate-level bench | synthesised and final netlists | final: all 12 runs from every start; synthesised: fails (SE unconnected); SE and SI tied to `scan_en` in synthesis since `f77658d`, not yet run | sign-off, r1 |
-| Netlist equivalence | final = synthesised, final = RTL | fail (SE unconnected; 191 registers against the RTL); both causes fixed in synthesis (`f77658d`, `0fd738c`), not yet run | sign-off, r1 |
-| Constraints | sdc, constrained, exceptions | pass | sign-off, r1 |
-| Hand-off timing models | agree with flat timing port by port (`make liberty-check`) | map and APB arcs within 3.5 ps; clock-to-output at `res_tdata[25..31]` early by up to 5.6 ps at SS and 8.3 ps at FF (output buffers 57 to 61 um from their pins) | r1 |
-| Cell count | planned 100,000 (lock) | 62,771 synthesised (r1), 63,247 (r5), 62,496 (r8); 68,054 placed in r1's GDS | r1, r5, r8 |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | r9 sign-off, `75f1235` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | r9 sign-off, `75f1235` |
+| Gate-level bench | synthesised and final netlists | pass on both, all runs | r9 sign-off, `75f1235` |
+| Netlist equivalence | final = synthesised, final = RTL | pass | r9 sign-off, `75f1235` |
+| Constraints | sdc, constrained, exceptions | pass | r9 sign-off, `75f1235` |
+| Hand-off views | rebuilt views equal the committed ones | pass (committed LEF and Liberty are r9's) | r9 sign-off, `75f1235` |
+| Hand-off timing models | agree with flat timing port by port within 5 ps (`make liberty-check`) | pass: worst gap 1.43 ps at SS, 1.02 ps at FF (r1: 8.3 ps at `res_tdata[31]`) | `make liberty-check`, r9 |
+| Cell count | planned 100,000 (lock) | 62,486 synthesised, 66,590 placed | r9 sign-off, `75f1235` |
+
+## Hand-off
+
+`make views FLOW_VARIANT=<run>` builds, in `build/views/<run>/`: the GDS, an
+abstract LEF (pins on their edges, obstructions on M1 to M7, supply pins on
+M9), Liberty models at SS and FF (each written in a session of its own
+corner, from constraints without the clock port's driving cell), the routed
+netlist, the SPEF and the SDC of each mode. The LEF and both Liberty models
+are committed in `views/` (run r9's, `make update-views`); how to use them is
+in `doc/integration.rst`.
 
 ## Documents
 
