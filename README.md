@@ -77,7 +77,7 @@ register-read response); runs r5 to r10 are the frozen RTL.
 | Hold, both modes, every corner | slack >= 0 | met, worst +2.3 ps (FF, function) | r9 sign-off, `75f1235` |
 | Clock port skew | 50 ps | 38.5 ps (r1: 56.5 ps) | r9 sign-off, `75f1235` |
 | Clock slew | 60 ps at TT | **open**: 172.5 ps at one flop, `u_core.u_requant.scale_q[1][57]/CLK` (tree builder, fixed in the tree step since `2cd4ccd`, not routed); all other clock pins within | r9 sign-off, `75f1235` |
-| Clock tree, by gate group (`make clock-report`) | figures | r1: `clk` mean insertion 323.2 ps, skew 116.1 ps over 21 gate groups at SS; r9: clock skew 120.4 ps in sign-off; the report on r9 had not finished when this was written | r1; r9 sign-off, `75f1235` |
+| Clock tree, by gate group (`make clock-report`) | figures | `clk`: mean insertion 294.1 ps, skew 120.4 ps over 21 gate groups at SS (193.7 / 106.4 ps at FF), port register furthest from the mean -38.5 ps (`u_pack.res_tdata[0]`); `pclk`: 158.6 ps, skew 20.8 ps; the same in the shift mode (r1: 323.2 ps, 116.1 ps) | `make clock-report`, r9 |
 | Signal slew | 320 ps | **open**: one pin, `wire17167/A`, 339 ps at SS (r8: 1 pin at SS, 15 at FF; r1: 67 at SS) | r9 sign-off, `75f1235` |
 | Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, aspect 1.999 | r9 sign-off, `75f1235`; floorplan check r5, r8 |
 | Pins | maps west, results east, APB and scan north | met (floorplan check) | r5, `d67d459` |
