@@ -279,16 +279,21 @@ The tree is built by the flow's tree builder and then balanced by
 and each SRAM's clock pin 20 ps ahead of that mean, because the SRAM inputs
 need 50 ps of hold and the read paths are the longer ones. Each SRAM gate is
 an x5 cell, since an x2 takes 80 to 90 ps to drive the macro's 25 fF clock
-pin at SS. A gate is hung higher on the tree only where its clock input
-keeps its slew within 80 ps (estimated at SS), and a flop more than 50 um
-from its leaf buffer moves to the nearest leaf below the same gate.
+pin at SS. A gate is hung higher on the tree (or, where its clock comes
+through repeaters of its own, the first of them is) only where the moved
+pin keeps its slew within 80 ps (estimated at SS). A gate still more than
+15 ps late is hung on the tree net within 80 um, behind no other gate, that
+brings its SRAM nearest the target. A flop more than 50 um from its leaf
+buffer moves to the nearest leaf below the same gate.
 
 After routing, the ECO stage swaps cells between the LVT and SLVT flavours
 (same outline and pins, so no wire changes) on the extracted layout: SLVT on
 paths under a 10 ps setup margin and on the drivers of slew misses, LVT on
 hold misses where setup has room, and an SRAM's own gate to SLVT for a hold
 miss at that SRAM. Global routing splits nets longer than 90 um that a
-standard cell drives, and each output port's buffer stands next to its pin.
+standard cell drives, repairs slew and capacitance again after each
+legalization and after timing repair until no miss is left (at most three
+rounds each time), and each output port's buffer stands next to its pin.
 
 Resets
 ------

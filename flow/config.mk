@@ -66,6 +66,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
 export SRAM_GATE_MAX_SLEW = 80
+export SRAM_GATE_MAX_DISTANCE = 80
 export CLOCK_SINK_MAX_DISTANCE = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
@@ -83,6 +84,7 @@ export GRT_MAX_WIRE_LENGTH = 90
 export PORT_BUFFER_DISTANCE = 10
 # As DETAIL_PLACEMENT_ARGS at placement, which the stage does not read
 export GRT_MAX_DISPLACEMENT = 40 100
+export GRT_REPAIR_ROUNDS = 3
 
 # ECO
 export ECO_SETUP_MARGIN = 10

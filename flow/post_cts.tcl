@@ -132,6 +132,24 @@ proc own_delay_buffers { iterm } {
   return $chain
 }
 
+# Walks up from a gate's clock pin through the plain buffers that drive
+# nothing else (repeaters, not tree buffers) and returns the input pin of the
+# last of them, or the gate's own pin where there is none.
+proc own_repeater_head { iterm } {
+  set head $iterm
+  set net [$iterm getNet]
+  while { [$net getBTerms] eq "" && [llength [$net getITerms]] == 2 } {
+    set buffer [[$net getFirstOutput] getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]]
+         || [regexp {^(clkbuf|delaybuf)_} [$buffer getName]] } {
+      break
+    }
+    set head [$buffer findITerm A]
+    set net [$head getNet]
+  }
+  return $head
+}
+
 # Removes as many buffers of a chain as bring the mean arrival of the pins
 # down to the target.
 proc trim_chain { label chain pins target } {
@@ -151,6 +169,72 @@ proc trim_chain { label chain pins target } {
   }
   puts [format "%s: %.1f ps after its target, %d of %d delay buffers of %.1f ps removed, now %.1f ps" \
     $label $excess $cut [llength $chain] $step [expr { [mean_arrival $pins] - $target }]]
+}
+
+# Tries each tree net driven within SRAM_GATE_MAX_DISTANCE of the gate that
+# no other clock gate stops (a net behind one would gate the SRAM's clock
+# twice) and that is early enough to help, and keeps the one that brings the
+# SRAM nearest its target with the gate's clock input under
+# SRAM_GATE_MAX_SLEW (estimated at SS).
+proc rehang_gate { label gate macros target } {
+  set block [ord::get_db_block]
+  set clock_pin [$gate findITerm CLK]
+  set clock_input [get_pins [$gate getName]/CLK]
+  set original [$clock_pin getNet]
+  set source [gate_above $original]
+  set best $original
+  set lateness [expr { [mean_arrival $macros] - $target }]
+  set best_error [expr { abs($lateness) }]
+  set latest [expr { [get_property $clock_input arrival_max_rise] - $lateness + 10.0 }]
+  set tried 0
+  foreach driver [$block getInsts] {
+    if { ![regexp {^(clkbuf|delaybuf)_} [$driver getName]]
+         || [distance $driver $gate] > $::env(SRAM_GATE_MAX_DISTANCE) } {
+      continue
+    }
+    set net [[$driver findITerm Y] getNet]
+    if { $net eq "NULL" || $net eq $original || [gate_above $net] ne $source
+         || [get_property [get_pins [$driver getName]/Y] arrival_max_rise] > $latest } {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set slew [get_property $clock_input slew_max]
+    set error [expr { abs([mean_arrival $macros] - $target) }]
+    incr tried
+    if { $slew <= $::env(SRAM_GATE_MAX_SLEW) && $error < $best_error } {
+      set best $net
+      set best_error $error
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  if { $best eq $original } {
+    estimate_parasitics -placement
+    puts [format "%s: none of %d tree nets within %s um suits its gate better; %.1f ps after its target" \
+      $label $tried $::env(SRAM_GATE_MAX_DISTANCE) [expr { [mean_arrival $macros] - $target }]]
+    return
+  }
+  # The repeaters left driving nothing are removed, up to the tree.
+  set removed {}
+  set net $original
+  while { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [regexp {^(clkbuf|delaybuf)_} [$driver getName]]
+         || ![string match BUF* [[$driver getMaster] getName]] } {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    lappend removed [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  estimate_parasitics -placement
+  puts [format "%s: gate hung on %s (%d tree nets tried), %.1f ps after its target, clock input slew %.1f ps; removed %s" \
+    $label [$best getName] $tried [expr { [mean_arrival $macros] - $target }] \
+    [get_property $clock_input slew_max] [expr { [llength $removed] ? [join $removed ", "] : "nothing" }]]
 }
 
 set block [ord::get_db_block]
@@ -201,8 +285,15 @@ foreach top [$block getInsts] {
     # net whose driver stood 118 um away, and once routed its clock input
     # slewed 338 ps against the 320 ps limit and the SRAM was clocked 84 ps
     # after the flops that drive it (FF).
-    set clock_pin [$gate findITerm CLK]
-    set clock_input [get_pins [$gate getName]/CLK]
+    #
+    # Where the gate's clock comes through repeaters of its own, the first of
+    # them is hung higher instead, so that the long wire keeps its drivers:
+    # u_gru's gate stands 170 um from the tree buffer that clocks it, behind
+    # two repeaters, and hung directly on the tree its clock input slewed
+    # 233 ps (estimated, r10).
+    set clock_pin [own_repeater_head [$gate findITerm CLK]]
+    set clock_name [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]
+    set clock_input [get_pins $clock_name]
     while { [mean_arrival $macros] - $lead_target > 15.0 } {
       set output [[$clock_pin getNet] getFirstOutput]
       if { $output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]] } {
@@ -220,12 +311,22 @@ foreach top [$block getInsts] {
         $clock_pin disconnect
         $clock_pin connect $lower
         estimate_parasitics -placement
-        puts [format "%s: not moved ahead of %s, its clock input would slew %.1f ps; %.1f ps after its target" \
-          $label [$driver getName] $slew [expr { [mean_arrival $macros] - $lead_target }]]
+        puts [format "%s: %s not moved ahead of %s, its input would slew %.1f ps; %.1f ps after its target" \
+          $label $clock_name [$driver getName] $slew [expr { [mean_arrival $macros] - $lead_target }]]
         break
       }
-      puts [format "%s: gate moved ahead of %s, %.1f ps to %.1f ps after its target, clock input slew %.1f ps" \
-        $label [$driver getName] [expr { $before - $lead_target }] [expr { [mean_arrival $macros] - $lead_target }] $slew]
+      puts [format "%s: %s moved ahead of %s, %.1f ps to %.1f ps after its target, input slew %.1f ps" \
+        $label $clock_name [$driver getName] [expr { $before - $lead_target }] \
+        [expr { [mean_arrival $macros] - $lead_target }] $slew]
+    }
+
+    # A gate still late is hung on the tree net near it whose arrival suits
+    # it best, and repeaters left driving nothing go. Kept 19.8 ps late in
+    # r10, u_gru's SRAM read paths missed setup by 27 ps at global route; on
+    # the same placement u_map0's gate, which the net above would have
+    # slewed 89 ps, came to -0.2 ps on clknet_leaf_0_clk this way.
+    if { [mean_arrival $macros] - $lead_target > 15.0 } {
+      rehang_gate $label $gate $macros $lead_target
     }
   }
 }

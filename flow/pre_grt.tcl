@@ -78,6 +78,20 @@ place_port_buffers $::env(PORT_BUFFER_DISTANCE)
 # slews passed, and a buffer there would add its delay to the read paths.
 proc ::repair_design_helper { } {
   puts "Perform buffer insertion and gate resizing (long nets split at $::env(GRT_MAX_WIRE_LENGTH) um)..."
+  repair_slew_rounds
+}
+
+# SLEW AFTER LEGALIZATION
+# Buffers on nets across the 84 um SRAM band land over the macros, and the
+# legalizer must be allowed to lift them clear, as at placement (the stage's
+# own legalization allows 27 um). r9's repair put wire17167 on such a net;
+# lifted into the channel between u_wmem2 and u_wmem3 it was left 71 um from
+# its driver, a BUFx3, and slewed 362 ps at global route and 339 ps once
+# routed (limit 320 ps), since nothing repaired slew after the legalization.
+# Each round now routes the moved nets again, counts the slew and
+# capacitance misses, and repairs once more while any remain, up to
+# GRT_REPAIR_ROUNDS rounds.
+proc ::repair_slew_rounds { } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -90,11 +104,31 @@ proc ::repair_design_helper { } {
   }
   puts "Nets driven by the SRAMs, held: [llength $held]"
   set_dont_touch $held
-  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-    -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+  for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
+    log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+      -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
+    log_cmd global_route -start_incremental
+    log_cmd detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+    log_cmd global_route -end_incremental
+    log_cmd estimate_parasitics -global_routing
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "Repair round $round: $slews slew and $caps capacitance misses after legalization"
+    if { $slews + $caps == 0 } {
+      break
+    }
+  }
+  if { $slews + $caps > 0 } {
+    report_check_types -max_slew -max_capacitance -violators
+  }
   unset_dont_touch $held
-  # Buffers on nets across the 84 um SRAM band land over the macros: the
-  # legalizer must be allowed to lift them clear, as at placement (the
-  # stage's own legalization after this allows 27 um).
-  log_cmd detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+}
+
+# Timing repair resizes and moves cells too, so the slew rounds follow it.
+if { [info procs ::orfs_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::orfs_repair_timing_helper
+}
+proc ::repair_timing_helper { args } {
+  ::orfs_repair_timing_helper {*}$args
+  repair_slew_rounds
 }

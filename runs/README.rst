@@ -219,7 +219,7 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 1 slew miss in and after (r8: 24 in)
      - 
-   * - r10, r8's placement with far flops moved and SRAM gates held low (340bdca)
+   * - r10, r8's placement with far flops moved and SRAM gates held low (2cd4ccd)
      - global route (35 ps setup margin)
      - -27.0
      - -409.6

@@ -115,7 +115,7 @@ the tree builder (sign-off of r8, function mode):
   the tree builder had put that flop on a leaf buffer 152 um west of it,
   whose 11 other flops stood within 20 um.
 
-Both are fixed in the tree step (commit 340bdca): a flop more than
+Both are fixed in the tree step (commit 2cd4ccd): a flop more than
 CLOCK_SINK_MAX_DISTANCE (50 um) from its leaf buffer moves to the nearest
 leaf below the same gate, and a gate move is undone when the estimated slew
 at the gate's clock input passes SRAM_GATE_MAX_SLEW (80 ps at SS). On r8's
