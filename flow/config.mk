@@ -85,6 +85,13 @@ export PORT_BUFFER_DISTANCE = 10
 # As DETAIL_PLACEMENT_ARGS at placement, which the stage does not read
 export GRT_MAX_DISPLACEMENT = 40 100
 export GRT_REPAIR_ROUNDS = 3
+# Useful skew at global route, in front of a gate whose flops' incoming
+# paths miss: the tree's delay buffer (about 26 ps at SS)
+export SKEW_BUFFER = BUFx24_ASAP7_75t_L
+export SKEW_STEP = 26
+export SKEW_TARGET = 10
+export SKEW_START_MARGIN = 60
+export SKEW_MAX_BUFFERS = 3
 
 # ECO
 export ECO_SETUP_MARGIN = 10

@@ -124,11 +124,107 @@ proc ::repair_slew_rounds { } {
   unset_dont_touch $held
 }
 
+# USEFUL SKEW
+# A clock gate's flops whose incoming paths miss setup at global route, while
+# the paths they launch have room, are clocked later: delay buffers of the
+# tree's own kind go in front of the gate. r11's global route missed by
+# 48.4 ps from u_gru's logic at x = 247 um to next_hidden_q, whose 225 flops
+# the placer set at x = 67 um behind a clone of the GRU's gate; the paths
+# those flops launch had 361 ps of slack (placement parasitics on r11's
+# global-route database). Each gate is delayed by whole buffers, enough to
+# bring its worst incoming path to SKEW_TARGET while every path it launches
+# keeps SKEW_START_MARGIN, and by SKEW_MAX_BUFFERS at most; timing repair,
+# hold included, follows.
+proc ::gate_flops { gate } {
+  set flops {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match SDFH* $master] } {
+        lappend flops [$inst getName]
+      } elseif { [string match BUF* $master] } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Flop names from the database keep their escaped brackets, which each
+# get_pins call reads as one pattern.
+proc ::worst_slack { flops pin } {
+  set worst 1e30
+  foreach flop $flops {
+    set worst [expr { min($worst, [get_property [get_pins $flop/$pin] slack_max]) }]
+  }
+  return $worst
+}
+
+proc ::delay_late_gates { } {
+  set block [ord::get_db_block]
+  set step $::env(SKEW_STEP)
+  set plan {}
+  foreach gate [$block getInsts] {
+    if { ![string match ICG* [[$gate getMaster] getName]] } {
+      continue
+    }
+    set flops [gate_flops $gate]
+    if { [llength $flops] == 0 } {
+      continue
+    }
+    set ends [worst_slack $flops D]
+    set starts [worst_slack $flops QN]
+    if { $ends >= 0 } {
+      continue
+    }
+    set wanted [expr { $::env(SKEW_TARGET) - $ends }]
+    set room [expr { $starts - $::env(SKEW_START_MARGIN) }]
+    set count [expr { min($::env(SKEW_MAX_BUFFERS), int(floor(min($wanted + $step / 2.0, $room) / $step))) }]
+    puts [format "Useful skew: %s, %d flops, incoming %.1f ps, launched %.1f ps: %d delay buffers" \
+      [$gate getName] [llength $flops] $ends $starts [expr { max($count, 0) }]]
+    if { $count > 0 } {
+      lappend plan $gate $count $flops
+    }
+  }
+  if { [llength $plan] == 0 } {
+    return
+  }
+  log_cmd global_route -start_incremental
+  foreach {gate count flops} $plan {
+    lassign [$gate getLocation] x y
+    for { set k 0 } { $k < $count } { incr k } {
+      insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name skewbuf_${k}_[$gate getName] -net_name skewnet_${k}_[$gate getName]
+    }
+  }
+  global_connect
+  log_cmd detailed_placement -max_displacement $::env(GRT_MAX_DISPLACEMENT)
+  log_cmd global_route -end_incremental
+  log_cmd estimate_parasitics -global_routing
+  foreach {gate count flops} $plan {
+    puts [format "Useful skew: %s now at %.1f ps, incoming %.1f ps, launched %.1f ps" [$gate getName] \
+      [get_property [get_pins [$gate getName]/CLK] arrival_max_rise] \
+      [worst_slack $flops D] \
+      [worst_slack $flops QN]]
+  }
+}
+
 # Timing repair resizes and moves cells too, so the slew rounds follow it.
 if { [info procs ::orfs_repair_timing_helper] eq "" } {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
 }
 proc ::repair_timing_helper { args } {
+  delay_late_gates
   ::orfs_repair_timing_helper {*}$args
   repair_slew_rounds
 }

@@ -128,7 +128,30 @@ placement (run r10)::
   SRAM clock u_map0.u_sram/clk: not moved ahead of delaybuf_14_clk, its clock input would slew 89.1 ps; 23.6 ps after its target
 
 The tree's repair then met setup (+0.38 ps) with 2,226 hold buffers. r10
-has not been routed.
+has not been routed: its global route read -27.0 ps (r9: +1.5 ps), worst at
+``u_core.u_gru.next_hidden_q``, since u_gru's SRAM was then clocked 19.8 ps
+after its target instead of r9's -7.3 ps.
+
+u_gru's gate stands at (243.2, 38.9) um and takes its clock from
+``delaybuf_12_clk`` at (121.8, 88.3) um through two repeaters that the tree's
+repair put on the long wire (``max_length14342`` and ``wire14341``,
+BUFx12f). Hung directly on the tree, its clock input slews, whichever net
+it takes; the repeaters keep the wire driven. The tree step (commit
+``90c29b5``) therefore hangs the first repeater of a gate's own chain
+higher, under the same slew limit, and a gate still more than 15 ps late is
+then tried on each tree net within SRAM_GATE_MAX_DISTANCE (80 um) that is
+behind no other clock gate and early enough to help, keeping the one that
+brings its SRAM nearest the target. On r8's placement (run r11)::
+
+  SRAM clock u_gru.u_sram/clk: max_length14342/A moved ahead of delaybuf_12_clk, 19.8 ps to -10.1 ps after its target, input slew 19.0 ps
+  SRAM clock u_map0.u_sram/clk: u_map0.u_gate.u_icg/CLK not moved ahead of delaybuf_14_clk, its input would slew 89.1 ps; 23.6 ps after its target
+  SRAM clock u_map0.u_sram/clk: gate hung on clknet_leaf_0_clk (6 tree nets tried), -0.2 ps after its target, clock input slew 19.4 ps; removed nothing
+
+Every SRAM then stands between -11.4 and +12.7 ps of its target (estimated
+at placement parasitics, SS). A first version tried the gated leaf nets
+too (73 within 80 um of u_gru's gate); hung there the SRAM would be clocked
+only when both gates are open, so only nets whose clock comes from the same
+source as the gate's own (the port, through no gate) are tried.
 
 Open
 ----
