@@ -91,7 +91,7 @@ proc ::repair_design_helper { } {
 # Each round now routes the moved nets again, counts the slew and
 # capacitance misses, and repairs once more while any remain, up to
 # GRT_REPAIR_ROUNDS rounds.
-proc ::repair_slew_rounds { } {
+proc ::repair_slew_rounds { { check_first 0 } } {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![[$inst getMaster] isBlock] } {
@@ -104,6 +104,16 @@ proc ::repair_slew_rounds { } {
   }
   puts "Nets driven by the SRAMs, held: [llength $held]"
   set_dont_touch $held
+  if { $check_first } {
+    log_cmd estimate_parasitics -global_routing
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "Before repair: $slews slew and $caps capacitance misses"
+    if { $slews + $caps == 0 } {
+      unset_dont_touch $held
+      return
+    }
+  }
   for { set round 1 } { $round <= $::env(GRT_REPAIR_ROUNDS) } { incr round } {
     log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
       -max_wire_length $::env(GRT_MAX_WIRE_LENGTH)
@@ -223,8 +233,14 @@ proc ::delay_late_gates { } {
 if { [info procs ::orfs_repair_timing_helper] eq "" } {
   rename ::repair_timing_helper ::orfs_repair_timing_helper
 }
+#
+# After timing repair a round runs only where a miss is left at the limit:
+# in r12 the round after timing repair found none, yet its repair (a fifth
+# of margin, long nets split) put 51 buffers on 48 nets, and setup fell from
+# +2.8 ps at the end of timing repair to -15.4 ps (u_regs.access_rdata[16]
+# through the new wire18451).
 proc ::repair_timing_helper { args } {
   delay_late_gates
   ::orfs_repair_timing_helper {*}$args
-  repair_slew_rounds
+  repair_slew_rounds 1
 }
