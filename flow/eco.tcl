@@ -152,10 +152,30 @@ proc repair_setup { } {
 # On each path with a hold miss, the SLVT cells whose setup slack exceeds the
 # setup margin twice over take their LVT flavour, which is slower; flops and
 # clock gates stay.
+# Path ends are taken by name and each path is found again before its pins
+# are read: after the swaps of the setup and slew steps, r12's ECO crashed
+# (signal 11 in sta::Path::vertex) reading the pins of the path ends of one
+# find_timing_paths call, as repair_setup already avoids.
+proc hold_miss_ends { } {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [get_full_name [$end pin]]
+  }
+  return $names
+}
+
+proc hold_path { name } {
+  return [find_timing_paths -to [get_pins $name] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+}
+
 proc repair_hold { } {
   set keep [expr { 2.0 * $::env(ECO_SETUP_MARGIN) }]
   set cells [dict create]
-  foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach name [hold_miss_ends] {
+    set end [hold_path $name]
+    if { [llength $end] == 0 } {
+      continue
+    }
     foreach pin [[$end path] pins] {
       if { [get_property $pin direction] ne "output" } {
         continue
@@ -182,7 +202,11 @@ proc repair_hold { } {
   # hold miss (-1.4 ps at u_gru.u_sram/addr_in[1], FF) had an LVT data path
   # throughout and the SRAM clocked 84 ps after the launching flop.
   set gates 0
-  foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach name [hold_miss_ends] {
+    set end [hold_path $name]
+    if { [llength $end] == 0 } {
+      continue
+    }
     set sram [get_cells -quiet -of_objects [$end pin]]
     if { [llength $sram] == 0 || ![[[sta::sta_to_db_inst $sram] getMaster] isBlock] } {
       continue

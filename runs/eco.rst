@@ -155,6 +155,23 @@ fresh-copy write):
      - 9 setup, 1 slew driver
      - +11.4 ps / +2.3 ps / 1
      - see ``runs/signoff.rst``
+   * - r12 (useful skew and slew rounds at global route)
+     - -64.2 ps / -116.2 ps / -2.6 ps / 20
+     - 87 setup, 1 slew driver, 1 hold, 1 SRAM gate
+     - -27.6 ps / +2.1 ps / 14
+     - see ``runs/signoff.rst``
+
+On r12 the one endpoint left, ``u_regs.access_rdata[16]`` at -27.6 ps, has
+every cell of its path in SLVT already, so a second pass found nothing to
+swap; its path crosses the die through 18 buffers on split long nets
+(``runs/route.rst``). The 14 slew misses left, 321 to 324 ps at SS, are all
+loads of one net, ``net11452`` (91 loads in u_unpack around x = 17 um,
+y = 98 to 105 um), whose driver ``place11453`` is a BUFx10 already in SLVT,
+so round 2 swapped nothing; the global route had seen it under the limit. r12's first ECO
+run crashed (signal 11 in ``sta::Path::vertex``) in the hold step, reading
+the pins of path ends kept from one ``find_timing_paths`` call after the
+setup and slew swaps; the hold step now takes the ends by name and finds
+each path again, as the setup step does, and the second run completed.
 
 On r8 the remaining hold miss (-1.4 ps at ``u_gru.u_sram/addr_in[1]``, FF)
 had an LVT data path throughout; swapping u_gru's own SRAM gate to SLVT
