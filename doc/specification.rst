@@ -291,9 +291,16 @@ After routing, the ECO stage swaps cells between the LVT and SLVT flavours
 paths under a 10 ps setup margin and on the drivers of slew misses, LVT on
 hold misses where setup has room, and an SRAM's own gate to SLVT for a hold
 miss at that SRAM. Global routing splits nets longer than 90 um that a
-standard cell drives, repairs slew and capacitance again after each
-legalization and after timing repair until no miss is left (at most three
-rounds each time), and each output port's buffer stands next to its pin.
+standard cell drives and repairs slew and capacitance again after each
+legalization until no miss is left (at most three rounds), and again after
+timing repair where a miss is left; each output port's buffer stands next
+to its pin. Before its timing repair, global routing clocks a gate's flops
+later (useful skew) where their incoming paths miss setup and the paths
+they launch keep 60 ps: up to three of the tree's delay buffers go in front
+of that gate, enough to bring the incoming paths to +10 ps, and hold is
+repaired after. In r12 this delayed the 225 flops behind the clone of the
+GRU's gate (``next_hidden_q`` among them, 180 um from the GRU's logic) by
+three buffers.
 
 Resets
 ------

@@ -227,6 +227,46 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - 3 far flops moved; u_gru's and u_map0's gates not hung higher
      - 
+   * - r11, r8's placement; SRAM gate repeaters hung higher, slew repaired after each legalization (90c29b5)
+     - global route (35 ps setup margin)
+     - -48.4
+     - -1,507
+     - 2,061 + 247 buffers
+     - 0
+     - 0 slew and capacitance misses (r9: 1 at 361.8 ps); every SRAM within -11.4 to +12.7 ps of its target; next_hidden_q 180 um from u_gru's logic; not routed
+     - 
+   * - r12, r11's tree; useful skew at global route (2906581)
+     - global route (35 ps setup margin)
+     - -15.4 (+2.8 at the end of timing repair)
+     - -49.6
+     - 2,061 + 250 buffers
+     - 0
+     - 3 delay buffers in front of the GRU gate's clone; 51 buffers of a slew round with no miss left
+     - 
+   * - r12, detailed route (14 threads) and ECO (a6db320)
+     - detailed route 1 h 6 min, 0 violations; ECO
+     - -64.2 in, -27.6 after 90 swaps
+     - -116.2 in, -27.6 after
+     - -2.6 in, +2.1 after
+     - 0
+     - 20 slew misses in, 14 after (one u_unpack net)
+     - 
+   * - r12, sign-off (ECO of a6db320)
+     - whole sign-off run
+     - -27.6 (SS, u_regs.access_rdata[16])
+     - -27.6
+     - met
+     - 0 routing markers, DRC and LVS pass
+     - clock items all pass; 14 pins at 321 to 324 ps at FF
+     - 67,020 placed
+   * - r13, r12's tree; slew round after timing repair only where a miss is left (d9ad401)
+     - global route (35 ps setup margin, 1 thread)
+     - -1.2
+     - -1.2
+     - 2,061 + 249 buffers
+     - 0
+     - 0 slew and capacitance misses; not routed
+     - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

@@ -159,6 +159,11 @@ Open
 - ``pclk``'s free flops arrive 30 ps before its gated flops in r8.
 
   There is no delay buffer to cut, and nothing is added (r5c: 18 ps).
-- The routed figures of the new tree, on the frozen-RTL run, are not yet
-  measured. They come from make clock-report and make clock-layers on that
-  run's final database.
+- Global routing now adds useful skew in front of a gate whose flops'
+  incoming paths miss (``runs/route.rst``); in r12 three delay buffers (about 26 ps
+  each at SS) clock the 225 flops behind the clone of the GRU's gate later;
+  that gate's clock input then stood at 302.8 ps (global-route estimate).
+- r12's routed clock wire (make clock-layers): 13.3 mm on 437 nets, 31.0%
+  on M2, 26.5% on M3, 29.8% on M4, 12.1% on M5, 0.5% on M6, although the
+  global route is set to M4 and M5 for clock nets; the wire estimate takes
+  r1's routed mix, which this matches (33 / 27 / 28 / 11%).

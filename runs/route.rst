@@ -280,3 +280,126 @@ floorplan's stack gap has since removed. Peak memory 24.2 GB::
      - 8
      - 1 h 56 min
      - 0
+
+Runs r11 and r12: slew after legalization and useful skew
+---------------------------------------------------------
+
+r9's one signal slew miss at sign-off, ``wire17167/A`` at 339 ps (SS, limit
+320 ps), was already over at r9's global route (361.8 ps in
+``5_global_route.rpt``). The long-net repair had put that BUFx12 on a net
+across the SRAM band, the legalizer lifted it into the channel between
+``u_wmem2`` and ``u_wmem3``, 71 um from its driver (a BUFx3), and nothing
+repaired slew after that legalization. Since commit ``90c29b5`` each
+legalization at global route is followed by routing the moved nets again,
+a count of slew and capacitance misses at the limit, and another repair
+while any remain (at most GRT_REPAIR_ROUNDS = 3), after the first repair and
+again after timing repair. Run r11 (r8's placement, the tree step of
+``90c29b5``) at global route::
+
+  Repair round 1: 7 slew and 0 capacitance misses after legalization
+  Repair round 2: 1 slew and 0 capacitance misses after legalization
+  Repair round 3: 0 slew and 0 capacitance misses after legalization
+  ... timing repair ...
+  Repair round 1: 0 slew and 0 capacitance misses after legalization
+  max slew violation count 0
+  max cap violation count 0
+
+The three rounds added 1,010, 305 and 108 buffers, and 48 after timing
+repair (the repair works with a fifth of margin, so a round also takes nets
+below the limit). r11's setup at global route was -48.4 ps (TNS -1,507 ps;
+r9: +1.5 ps, r10: -27.0 ps), worst from ``u_core.u_gru.product_tanh_q`` to
+``u_core.u_gru.next_hidden_q[0][5]``: the add and saturation of u_gru's
+logic at x = 247 um, then 180 um of wire through four buffers to the 225
+flops that the placer set at x = 67 um behind ``clone_1_u_core.u_gate_gru``,
+a clone of the GRU's clock gate on the west half of the tree. Read on r11's
+global-route database with placement parasitics, each gate's flops by their
+worst incoming (D) and launched (QN) paths::
+
+  GROUP clone_1_u_core.u_gate_gru.u_icg  n= 225 end  -45.2 start  361.2 gate(66,98) flops(67,99)
+  GROUP u_core.u_gate_gru.u_icg          n= 742 end   41.8 start  -45.2 gate(246,61) flops(247,52)
+  GROUP u_core.u_gate_requant.u_icg      n=1139 end   -3.6 start   -3.6
+  GROUP u_regs.u_regs_gate.u_icg         n= 698 end  -79.7 start  -79.7
+
+r9 had met this path by accident: its tree step had hung u_gru's SRAM gate
+directly on ``clknet_leaf_4_clk``, whose long wire then loaded the leaf
+buffer that also clocks the clone gate, so next_hidden_q was clocked later.
+That hang was what slewed 338 ps at r8's sign-off.
+
+r11 was not detailed-routed. Its global route log holds, up to 09:40, lines
+of a second global route of the same variant from a tree step of the
+previous commit, left running when that run's make was stopped and then
+killed; the figures above are from the run that finished (its report file
+and the lines after 09:40).
+
+The global route step now clocks such a group later on purpose (commit
+``2906581``): in front of each clock gate whose flops' worst incoming path
+misses while the paths they launch keep SKEW_START_MARGIN (60 ps), it puts
+whole delay buffers of the tree's kind (BUFx24, about 26 ps at SS; at most
+SKEW_MAX_BUFFERS = 3) to bring the incoming paths to SKEW_TARGET (10 ps),
+before timing repair, so that hold is repaired after it. Tried on r11's
+global-route database with placement parasitics::
+
+  Useful skew: clone_1_u_core.u_gate_gru.u_icg, 225 flops, incoming -45.2 ps, launched 361.2 ps: 2 delay buffers
+  Useful skew: u_core.u_gate_requant.u_icg, 1139 flops, incoming -3.6 ps, launched -3.6 ps: 0 delay buffers
+  Useful skew: u_regs.u_regs_gate.u_icg, 698 flops, incoming -79.7 ps, launched -79.7 ps: 0 delay buffers
+  Useful skew: clone_1_u_core.u_gate_gru.u_icg now at 285.5 ps, incoming 2.9 ps, launched 307.2 ps
+
+Run r12 is r11's tree database with this global route.
+
+Run r12 (r11's tree, global route of ``2906581``, 8 threads, 46 min): no
+overflow after 10 extra iterations (M2 41.9%, M3 43.9% of their tracks),
+760 mm of wire, the same slew rounds as r11 (7, 1, 0 misses), then::
+
+  Useful skew: clone_1_u_core.u_gate_gru.u_icg, 225 flops, incoming -79.2 ps, launched 409.8 ps: 3 delay buffers
+  Useful skew: u_core.u_gate_array.u_icg, 1582 flops, incoming -119.9 ps, launched -26.5 ps: 0 delay buffers
+  Useful skew: u_core.u_gate_gru.u_icg, 742 flops, incoming -12.6 ps, launched -79.2 ps: 0 delay buffers
+  Useful skew: u_core.u_gate_requant.u_icg, 1139 flops, incoming -171.4 ps, launched -38.7 ps: 0 delay buffers
+  Useful skew: u_regs.u_regs_gate.u_icg, 698 flops, incoming -278.2 ps, launched -278.2 ps: 0 delay buffers
+  Useful skew: clone_1_u_core.u_gate_gru.u_icg now at 302.8 ps, incoming -9.9 ps, launched 331.8 ps
+
+(global-route parasitics, before timing repair). Timing repair then ended
+at +2.8 ps with 250 hold buffers, in 12 min (r11: -40.1 ps after 17 min).
+The slew round after it found no miss at the limit but, working with a
+fifth of margin and splitting long nets, still put 51 buffers on 48 nets,
+one of them ``wire18451`` (numbered after the last hold buffer) on the new
+worst path, and the stage ended at -15.4 ps, TNS -49.6 ps, worst
+``u_regs.stage_addr_q[14]`` to ``u_regs.access_rdata[16]``, with no slew or
+capacitance miss. The round after timing repair now runs only where a miss
+is left at the limit (commit ``d9ad401``).
+
+r12 was detailed-routed from this database at 14 threads (r8 and r9: 8) to
+fit the session.
+
+r12's detailed route (14 threads, the flow's do-5_2_route target run by
+hand; the stage stamp set from the same content afterwards) took 1 h 6 min
+for the step, 1 h 0 min in the router, peak 26.3 GB, and ended with no
+violation after 8 passes::
+
+   [INFO DRT-0199]   Number of violations = 21026.   (pass 0, 17 min)
+   [INFO DRT-0199]   Number of violations = 2945.    (pass 1, 20 min)
+   [INFO DRT-0199]   Number of violations = 1972.    (pass 2)
+   [INFO DRT-0199]   Number of violations = 37.      (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 7)
+
+Extracted, setup read -64.2 ps (TNS -116.2 ps over 8 endpoints) against
+-15.4 ps at global route, at the same endpoint, ``u_regs.access_rdata[16]``:
+49 ps between the global route's estimate and the extraction, where r8 and
+r9 lost 12 and 13 ps. That path runs from ``u_regs.stage_addr_q[14]``
+through 18 buffers on split long nets (``wire*``, ``place*``,
+``max_length*``, 20 to 50 ps each) and the read-back multiplexer; after the
+ECO's swaps every cell on it is SLVT and it stands at -27.6 ps
+(``runs/eco.rst``). One net of u_unpack with 91 loads, ``net11452``, which
+the global route saw under the slew limit, slewed 321 to 324 ps at SS at 14
+of them. Where the global route's estimate parts from the extraction on
+these nets (layers, detours or the estimate itself) was not read this
+session.
+
+Run r13 is r12's tree again with the global route of ``d9ad401`` (run at
+one thread beside r12's detailed route, in 1 h 55 min, 44 min of it pin
+access): the same slew rounds and useful skew as r12, timing repair again
+at +2.8 ps, then::
+
+  Before repair: 0 slew and 0 capacitance misses
+
+and the stage ended at -1.2 ps, TNS -1.2 ps, with no slew or capacitance
+miss (r12: -15.4 ps). r13 was not detailed-routed in this session.

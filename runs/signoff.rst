@@ -1,3 +1,69 @@
+Sign-off, run r12
+=================
+
+Run r12 is r8's placement with the tree step of ``90c29b5``, the global
+route of ``2906581`` (slew repaired after each legalization, useful skew
+before timing repair), a detailed route at 14 threads and the ECO stage of
+``a6db320`` (``runs/route.rst``, ``runs/eco.rst``); its views were renewed
+before the run::
+
+   signoff run signoff/balclutha_npu.toml -D variant=r12 --record
+
+It took about 30 minutes beside the own checks. The 20 figures that it
+wrote to ``runs/signoff.csv`` were not kept: the file holds r9's, the best
+routed database. The check lines and failing items are in
+``runs/signoff_r12.txt``::
+
+   SIGNOFF FAIL balclutha_npu (not signed off): 26 passed; failed: slack, clocks;
+   open: electrical; not applicable: frozen, antenna, levels, faults, record
+
+``clocks`` failed only because nothing failed under its pending row any
+more: every clock pin is within 36.5 ps of slew at TT (limit 60 ps), and the
+row has been removed. ``slack`` fails at one endpoint and ``electrical`` on
+one net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r9
+     - r12
+   * - Setup, function, SS / TT / FF
+     - +11.4 / +156.5 / +227.6 ps
+     - **-27.6** / +168.3 / +233.9 ps (SS: ``u_regs.stage_addr_q[14]`` to ``u_regs.access_rdata[16]``)
+   * - Hold, worst corner
+     - +2.3 ps (FF)
+     - +2.1 ps (FF, ``u_map1.u_sram/addr_in[6]``)
+   * - Port skew (clk, SS)
+     - 38.5 ps
+     - 37.2 ps
+   * - Clock slew over 60 ps (TT)
+     - 1 pin, 172.5 ps
+     - none (worst 36.5 ps)
+   * - Signal slew over 320 ps
+     - 1 pin at SS (``wire17167/A``, 339 ps)
+     - 14 pins at FF, 321 to 324 ps, all on ``net11452`` in u_unpack
+   * - Placed cells / wire
+     - 66,590 / 657 mm
+     - 67,020 / 651 mm
+   * - Power at TT / IR drop
+     - 42.85 mW / 0.93%
+     - 43.03 mW / 0.93%
+   * - DRC, LVS, routing, gate-level bench, equivalence
+     - pass
+     - pass
+
+Own checks on r12 (``make <target> FLOW_VARIANT=r12``): SLVT share 7.7%
+(5,189 of 67,020), clock-gate coverage 99.83%, slice check 0.000 um with
+none missing, scan shift passes on all 8 chains, both Liberty models within
+5 ps of the flat block, XCHECK PASS. The scan chain report of r8's
+placement had to be copied into r12's report folder first, since r12's
+earlier stages were copied from r11 without their reports. The clock report
+(``make clock-report``): ``clk`` 285.3 ps mean insertion, 127.8 ps skew over
+21 gate groups at SS (r9: 294.1 / 120.4 ps), port register furthest from the
+mean +37.2 ps (``u_unpack.valid_seen_q``). The idle ratio was not measured
+on r12. The layout picture is ``runs/r12_final.png``.
+
 Sign-off, run r9
 ================
 
@@ -43,6 +109,26 @@ The check lines and the open items are in ``runs/signoff_r9.txt``.
    * - Power at TT / IR drop
      - 42.55 mW / 0.91%
      - 42.85 mW / 0.93%
+
+Idle ratio on r9
+----------------
+
+Measured in the session after r9's sign-off, from the same checkout content
+(``make -j2 idle-ratio FLOW_VARIANT=r9 CHECK_THREADS=2`` at ``78b9d08``,
+about 41 minutes): r9's routed netlist with its final SPEF at TT, activity
+from two netlist simulations of the testbench's workload, one per window,
+whose bounds come from an RTL run of the same workload::
+
+   busy 581845 640776     (ns; the back-to-back frames)
+   idle 641250 647250     (ns; the idle stretch after them)
+   busy: total 28.6346 mW, macros 6.1441 mW, standard cells 22.4905 mW
+   idle: total 2.2122 mW, macros 1.2890 mW, standard cells 0.9232 mW
+   PASS idle ratio 4.10% (standard cells 0.9232 mW idle, 22.4905 mW over the frames), limit 15%
+
+Every one of the 235,134 pin activities was annotated from the SAIF in both
+windows. 99.83% of the flops are behind a clock gate (``make
+gate-coverage``, r9). The macros' figures are the kit's typical views and
+are left out of the ratio, as the specification counts standard-cell power.
 
 Sign-off, run r8
 ================

@@ -21,24 +21,48 @@ Closed on r9: setup and hold at every corner in both modes, routing rules,
 DRC, LVS, the gate-level bench on the synthesised and final netlists, both
 netlist equivalences, port skew, power, IR drop, crossings, constraints and
 the rebuilt hand-off views; of the own checks, slice placement, scan shift,
-clock-gate coverage, SLVT share and the Liberty comparison pass. Open, each
-with its cause and the fix in the flow (`signoff/pending`):
+clock-gate coverage, SLVT share and the Liberty comparison pass. Open on r9,
+each with its cause:
 
 - clock slew at one flop, `u_core.u_requant.scale_q[1][57]/CLK`, 172.5 ps at
   TT against 60 ps: the tree builder put it on a leaf buffer 152 um away. The
-  tree step now moves such flops to the nearest leaf of their gate (`2cd4ccd`,
-  run r10 at global route, not routed);
+  tree step now moves such flops to the nearest leaf of their gate
+  (`2cd4ccd`); r12 passes every clock item routed;
 - signal slew at one pin, `wire17167/A`, 339 ps at SS against 320 ps: a
-  BUFx12 in the channel between two weight SRAMs driven over 71 um by a
-  BUFx3. The ECO stage can only swap Vt (a buffer costs a whole new detailed
-  route), so this needs a fix before routing in the next run.
+  BUFx12 that legalization had lifted into the channel between two weight
+  SRAMs, 71 um from its driver, after the last slew repair. Global routing
+  now repairs slew again after each legalization (`90c29b5`); r12 has no
+  such miss.
 
-The next routed run is not started: with the tree step of `2cd4ccd`, r10's global
-route read -27.0 ps against r9's +1.5 ps, because u_gru's SRAM gate is no
-longer hung on the far leaf net that caused r8's 340 ps slew, and the SRAM is
-then clocked later (`runs/clock_tree.rst`). That gate needs a buffered branch
-of its own. Release 1.0 is not made: a clean-checkout `make signoff` is due
-once these two are closed.
+Since r9 the flow has changed in three places, and run r12 (r8's placement,
+routed with them) went through the whole sign-off (`runs/signoff.rst`; run
+with `--record`, but `runs/signoff.csv` keeps r9's figures, the best routed
+database's):
+
+- Tree step (`90c29b5`): flops far from their leaf move to a near leaf of
+  their gate, and an SRAM gate's own repeaters are hung higher instead of
+  the gate. r12 passes every clock item (slew, tree and port skew), which
+  closes r9's clock slew miss.
+- Global route (`90c29b5`, `2906581`, `d9ad401`): slew is repaired again
+  after each legalization, which closes r9's `wire17167` miss; a gate whose
+  flops' incoming paths miss is clocked later by whole delay buffers (useful
+  skew), which took the GRU writeback from -48.4 ps (r11) to met; the slew
+  round after timing repair now runs only where a miss is left.
+- r12 itself missed setup by 27.6 ps at one endpoint,
+  `u_regs.access_rdata[16]`, whose path crosses the die through 18 buffers
+  on split long nets: extracted, it read 49 ps worse than its global route
+  (r8, r9: 12 to 13 ps), and a slew round after timing repair had already
+  cost 18 ps there (fixed in `d9ad401`: r13's global route on the same tree
+  reads -1.2 ps, not routed). r12 also has 14 pins at 321 to 324 ps at FF,
+  all loads of one 91-load net in u_unpack that its global route saw under
+  the limit.
+
+r9 stays the best routed database: its views are the committed ones and
+its figures are in the table below and in `runs/signoff.csv`. What limits
+the next run is the gap between the global route's parasitic estimate and
+the extraction on long nets, not yet explained (`runs/route.rst`).
+Release 1.0 is not made: a clean-checkout `make signoff` is due once a run
+of the committed flow passes.
 
 Closure of the frozen RTL, by class (records in `runs/`):
 
@@ -71,14 +95,14 @@ register-read response); runs r5 to r10 are the frozen RTL.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | r9 sign-off, `75f1235` (sign-off bench) |
-| `clk` setup at SS, function | slack >= 0 | +11.4 ps (r8: +18.1 ps; r1: -62.1 ps) | r9 sign-off, `75f1235` |
+| `clk` setup at SS, function | slack >= 0 | +11.4 ps (r8: +18.1 ps; r1: -62.1 ps; r12: **-27.6 ps** at `u_regs.access_rdata[16]`) | r9 sign-off, `75f1235` |
 | Setup at TT and FF, function | slack >= 0 | +156.5 ps, +227.6 ps | r9 sign-off, `75f1235` |
 | Shift mode setup | slack >= 0 | +5.57 ns at SS | r9 sign-off, `75f1235` |
 | Hold, both modes, every corner | slack >= 0 | met, worst +2.3 ps (FF, function) | r9 sign-off, `75f1235` |
 | Clock port skew | 50 ps | 38.5 ps (r1: 56.5 ps) | r9 sign-off, `75f1235` |
-| Clock slew | 60 ps at TT | **open**: 172.5 ps at one flop, `u_core.u_requant.scale_q[1][57]/CLK` (tree builder, fixed in the tree step since `2cd4ccd`, not routed); all other clock pins within | r9 sign-off, `75f1235` |
+| Clock slew | 60 ps at TT | **open on r9**: 172.5 ps at one flop, `u_core.u_requant.scale_q[1][57]/CLK` (tree builder); all other clock pins within. r12 (tree step of `2cd4ccd` and `90c29b5`): every clock item passes | r9 sign-off, `75f1235`; r12 sign-off, `2906581` |
 | Clock tree, by gate group (`make clock-report`) | figures | `clk`: mean insertion 294.1 ps, skew 120.4 ps over 21 gate groups at SS (193.7 / 106.4 ps at FF), port register furthest from the mean -38.5 ps (`u_pack.res_tdata[0]`); `pclk`: 158.6 ps, skew 20.8 ps; the same in the shift mode (r1: 323.2 ps, 116.1 ps) | `make clock-report`, r9 |
-| Signal slew | 320 ps | **open**: one pin, `wire17167/A`, 339 ps at SS (r8: 1 pin at SS, 15 at FF; r1: 67 at SS) | r9 sign-off, `75f1235` |
+| Signal slew | 320 ps | **open**: r9 one pin, `wire17167/A`, 339 ps at SS (r8: 1 pin at SS, 15 at FF; r1: 67 at SS); r12 14 pins at 321 to 324 ps at FF, one 91-load net in u_unpack | r9 sign-off, `75f1235`; r12 sign-off, `2906581` |
 | Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, aspect 1.999 | r9 sign-off, `75f1235`; floorplan check r5, r8 |
 | Pins | maps west, results east, APB and scan north | met (floorplan check) | r5, `d67d459` |
 | Signal layers | M2 to M7, M8 and M9 power | met; 657 mm of wire on M2 to M7, 725,482 vias | r9 sign-off, `75f1235` |
@@ -87,7 +111,7 @@ register-read response); runs r5 to r10 are the frozen RTL.
 | LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | r9 sign-off, `75f1235` |
 | Power | reported at TT | 42.85 mW over the frames (20.09 mW the macros' stated figures) | r9 sign-off, `75f1235` |
 | Static IR drop | <= 2% per rail | 0.93% (6.49 mV) | r9 sign-off, `75f1235` |
-| Idle power | <= 15% of full load | 4.26% (r1, routed netlist with its SPEF, TT); not measured on r9 this session | `make idle-ratio`, r1 |
+| Idle power | <= 15% of full load | 4.10% (standard cells 0.923 mW in the idle stretch against 22.49 mW over back-to-back frames; routed netlist with its SPEF, TT; r1: 4.26%) | `make idle-ratio`, r9 (at `78b9d08`) |
 | SLVT share | <= 32% of cells | 7.1% (4,737 of 66,590) | `make slvt-share`, r9 |
 | Gated flops | >= 95% | 99.83% (6,602 of 6,613) | `make gate-coverage`, r9 |
 | Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um, none missing | `make slice-check`, r9 |
