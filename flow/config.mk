@@ -95,8 +95,9 @@ export SKEW_MAX_BUFFERS = 3
 
 # ECO
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+# Hold is repaired with buffers only where a miss is left, and then only to
+# this margin: the extraction that follows decides.
+export ECO_HOLD_MARGIN = 2
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_BUFFERED = 0
 export ECO_ROUNDS = 3

@@ -1,6 +1,11 @@
+# Vt-swap step of the ECO stage. It runs twice (mk/flow.mk): on the routed
+# database (ECO_INPUT 5_3_fillcell.odb, ECO_OUTPUT 5_4_eco_swap), and after
+# the buffered step of flow/eco_route.tcl (5_4_eco_route.odb, 5_4_eco), whose
+# new routes can move a path by a few picoseconds.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
+set ::output $::env(ECO_OUTPUT)
 
 proc report_state { label } {
   puts "ECO $label"
@@ -49,7 +54,7 @@ proc extract { name } {
 # there the swap gains 10 to 16 ps of slew (BUFx3 at SS), so it clears only
 # the small misses (34 to 23 on r5); the rest stay for the buffered step.
 proc limit_violators { kind } {
-  set file [file join $::env(REPORTS_DIR) 5_4_eco_${kind}.rpt]
+  set file [file join $::env(REPORTS_DIR) ${::output}_${kind}.rpt]
   report_check_types -max_$kind -violators > $file
   set channel [open $file]
   set pins {}
@@ -243,7 +248,7 @@ proc repair_hold { } {
 # pins, so the routed wires stay as they are. Each round extracts again, since
 # r5's figures moved by up to 4 ps between the repair's own view after the
 # swaps and a new extraction (hold +2.1 to -0.3 ps).
-extract 5_4_eco_input
+extract ${::output}_input
 report_state before
 proc masters { block } {
   set masters [dict create]
@@ -274,7 +279,7 @@ for { set round 1 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   if { $changed == 0 } {
     break
   }
-  extract 5_4_eco_round$round
+  extract ${::output}_round$round
   report_state "after round $round"
 }
 
@@ -283,85 +288,8 @@ proc violations { } {
                  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0 }]
 }
 
-# BUFFERED REPAIR
-# Only when swaps leave a miss and ECO_BUFFERED is 1: buffers and new sizes
-# need legal places and new wires. The detailed route below routes every net
-# again from its guide, not only the changed ones (on the kit's gcd example a
-# detailed route of the routed database with no change at all rewrote 431 of
-# its 441 nets; with the guides of the untouched nets cleared, violations
-# rose from 4 to 74), so the step costs a whole detailed route. Its placement
-# estimate also replaces the extraction on every net (r5: 357 hold buffers
-# where the extraction saw no hold miss). It is therefore off by default, and
-# a miss left here goes to sign-off as it is.
-if { [violations] && $::env(ECO_BUFFERED) } {
-  set before [net_signatures $block]
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  # The global route of the flow, so that the incremental route below
-  # changes only the guides of the nets that it takes up.
-  read_guides $::env(RESULTS_DIR)/route.guide
-  remove_fillers
-  global_route -start_incremental
-
-  # With the flow's guides loaded the resizer builds its trees from them and
-  # fails on nets whose guides the router left (RSZ-0074), so new and changed
-  # nets are estimated from placement here.
-  estimate_parasitics -placement
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-  # Every other cell is locked, so that only the changed ones move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-         && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set after [net_signatures $block]
-  set rerouted 0
-  dict for {name pins} $after {
-    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-      set wire [[$block findNet $name] getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  set added 0
-  set resized 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $masters $name] } {
-      incr added
-    } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
-      incr resized
-    }
-  }
-  puts "ECO: $added cells added, $resized resized, $rerouted nets to route"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter 64 -verbose 1
-  if { ![design_is_routed] } {
-    error "ECO left unrouted nets"
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-} elseif { [violations] } {
-  puts "ECO: misses left after Vt swaps, buffered repair off, no routing changed"
+if { [violations] } {
+  puts "ECO: misses left after Vt swaps, no routing changed"
 } else {
   puts "ECO: no miss left after Vt swaps, no routing changed"
 }
@@ -383,36 +311,32 @@ if { [llength $unrouted] > 0 } {
 # (r8's database written after it had extra shapes on most nets, and the
 # sign-off command then found 15,310 M2 minimum-area and 27,144 V1
 # enclosure markers that the router's own check had not).
-if { !([violations] && $::env(ECO_BUFFERED)) } {
-  set routed [odb::dbDatabase_create]
-  odb::read_db $routed $::env(RESULTS_DIR)/5_3_fillcell.odb
-  set routed_block [[$routed getChip] getBlock]
-  set applied 0
-  foreach inst [$block getInsts] {
-    set copy [$routed_block findInst [$inst getName]]
-    if { $copy eq "NULL" } {
-      error "ECO: [$inst getName] is not in the routed database"
-    }
-    set master [[$inst getMaster] getName]
-    if { [[$copy getMaster] getName] ne $master } {
-      set new [$routed findMaster $master]
-      if { $new eq "NULL" } {
-        error "ECO: no master $master in the routed database"
-      }
-      if { ![$copy swapMaster $new] } {
-        error "ECO: $master does not fit [$inst getName]"
-      }
-      incr applied
-    }
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set routed_block [[$routed getChip] getBlock]
+set applied 0
+foreach inst [$block getInsts] {
+  set copy [$routed_block findInst [$inst getName]]
+  if { $copy eq "NULL" } {
+    error "ECO: [$inst getName] is not in the routed database"
   }
-  if { [llength [$routed_block getInsts]] != [llength [$block getInsts]] } {
-    error "ECO: instance count changed without a buffered repair"
+  set master [[$inst getMaster] getName]
+  if { [[$copy getMaster] getName] ne $master } {
+    set new [$routed findMaster $master]
+    if { $new eq "NULL" } {
+      error "ECO: no master $master in the routed database"
+    }
+    if { ![$copy swapMaster $new] } {
+      error "ECO: $master does not fit [$inst getName]"
+    }
+    incr applied
   }
-  puts "ECO: $applied swaps applied to a fresh copy of the routed database"
-  odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
-} else {
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
 }
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
-extract 5_4_eco
+if { [llength [$routed_block getInsts]] != [llength [$block getInsts]] } {
+  error "ECO: instance count changed in the Vt-swap step"
+}
+puts "ECO: $applied swaps applied to a fresh copy of the routed database"
+odb::write_db $routed $::env(RESULTS_DIR)/$::output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::output.sdc
+extract $::output
 report_state after

@@ -63,7 +63,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,ROUTING,,$(wildcard flow/pre_grt.tcl))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl))
+	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl flow/eco_route.tcl))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,FINISH,,)
@@ -106,13 +106,17 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done $(if $(wildcard $(
 
 # ECO
 # Repairs slew, capacitance, setup and hold on the routed database with
-# extracted parasitics, then routes the changed nets. The routed database
-# before it stays as 5_3_fillcell.odb, and the result takes the name that the
-# flow's finishing steps read.
+# extracted parasitics: Vt swaps (flow/eco.tcl), then buffers and new sizes
+# with a new detailed route where a miss is left (flow/eco_route.tcl), then
+# Vt swaps again on the new routes. The routed database before it stays as
+# 5_3_fillcell.odb, and the result takes the name that the flow's finishing
+# steps read.
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(if $(wildcard $(RESULTS)/5_4_eco.odb),,FORCE)
-	rm -f $(RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_swap.odb $(RESULTS)/5_4_eco_route.odb
+	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_swap $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	ECO_INPUT=5_4_eco_route.odb ECO_OUTPUT=5_4_eco $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
