@@ -265,7 +265,23 @@ detailed routing and DRC were not run at this point of the flow.
      - -1.2
      - 2,061 + 249 buffers
      - 0
-     - 0 slew and capacitance misses; not routed
+     - 0 slew and capacitance misses
+     - 
+   * - r13, detailed route (12 threads)
+     - detailed route 1 h 8 min, 0 violations
+     - -36.4 (extracted)
+     - -65.9
+     - -0.9
+     - 0
+     - 0 slew and capacitance misses
+     - 
+   * - r13, ECO of c8c57a8 (14 threads): swaps, buffered step, swaps
+     - ECO 47 min (its detailed route 29 min, 0 violations)
+     - -5.6 after 75 swaps; +10.7 after the buffered step
+     - 0.0
+     - +0.3
+     - 0
+     - 1 buffer, 1 cell resized, 13 nets routed again
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated

@@ -177,22 +177,78 @@ On r8 the remaining hold miss (-1.4 ps at ``u_gru.u_sram/addr_in[1]``, FF)
 had an LVT data path throughout; swapping u_gru's own SRAM gate to SLVT
 clocked the SRAM earlier and took it to +2.3 ps, with setup unchanged.
 
+Buffered step on the extraction (r13)
+-------------------------------------
+
+r12 ended the swap step at -27.6 ps with its worst path SLVT throughout,
+and with 14 slew misses on one net whose driver was SLVT already. Both need
+new sizes or buffers. The stage's first buffered step could not be used:
+with placement estimates it saw hold misses that the extraction did not
+(r5: 357 hold buffers). Read on r12's routed database with the swap step's
+extraction loaded and no estimate made (run r12e, 2 threads), the resizer
+keeps the extracted RC of every net that it does not change, and mended
+both classes in its own view::
+
+  [INFO RSZ-0034] Found 2 slew violations.
+  [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+  ... repair_timing -setup -setup_margin 10
+  [INFO RSZ-0051] Resized 9 instances: 7 up, 0 up match, 0 down, 2 VT
+  [INFO RSZ-0043] Swapped pins on 4 instances.
+  worst slack max 10.3
+  worst slack min 2.1
+
+Since commit ``c8c57a8`` the stage is three steps (``mk/flow.mk``):
+
+1. Vt swaps on the routed database (flow/eco.tcl, 5_3_fillcell.odb to
+   5_4_eco_swap.odb), as before;
+2. only if a miss is left, the buffered step (flow/eco_route.tcl): repair
+   of slew and capacitance (10% margin), setup (10 ps margin) and, where a
+   miss is left, hold (2 ps margin) on the extraction; legalization of the
+   new and resized cells only; the wires taken off every net whose pins
+   changed; an incremental global route from the flow's guides; and a
+   detailed route of the block (5_4_eco_route.odb);
+3. Vt swaps again on the new routes (5_4_eco.odb), each step extracting
+   again, and the database written from a fresh copy.
+
+The detailed route in step 2 is not limited to the changed nets: on r12e
+its track assignment covered every net again (306,980 vertical wires). On
+the kit's gcd example, a detailed route of the routed database with one
+net's wire removed changed the wires (length or shape count) of 6 of its
+441 nets, and marking the other nets' wires FIXED changed nothing. Started
+from the existing routes, the router's first pass leaves few violations,
+so the step costs less than half of a first detailed route (below).
+
+Run r13 (global route of ``d9ad401``, detailed route at 12 threads in
+1 h 8 min, 0 violations; ECO of ``c8c57a8`` at 14 threads, 47 min)::
+
+  step 1, in:   worst slack max -36.4  tns max -65.9  worst slack min -0.9  0 slew misses
+  step 1:       75 cells to SLVT on 4 endpoints, 3 to LVT for hold, 1 SRAM gate to SLVT
+  step 1, out:  worst slack max -5.6   (u_regs.access_rdata[16])  worst slack min 0.3
+  step 2:       1 buffer (slew margin), 1 cell resized, pins swapped on 3,
+                13 nets routed again
+                detailed route: violations 181, 113, 114, 1, 0 after passes 0 to 4,
+                29 min 27 s in the router, peak 28.3 GB
+  step 3, in:   worst slack max 10.7   tns max 0.0   worst slack min 0.3   0 slew misses
+  step 3:       0 swaps
+
+Step 2's route moved the resized path end from -5.6 ps to +10.7 ps in the
+extraction after it, 0.3 ps more than the resizer's own +10.4 ps.
+
 Open
 ----
 
-- The buffered step (ECO_BUFFERED, off) is not fit for use. A detailed
-  route of a routed database routes every net again from its guide, not only
-  the changed ones: on the kit's gcd example, routed by the flow, a detailed
-  route with no change made rewrote the wires of 431 of its 441 nets, and
-  with the guides of the untouched nets cleared its violations rose from 4
-  to 74 before it was stopped. On this block that is a whole detailed route
-  (about 2 to 3 hours and 24 GB). Its repair also replaces the extraction:
-  with the flow's guides loaded the resizer estimates every net it looks at
-  from them (r5: 34 slew misses became 1 before any change, then it stopped
-  with RSZ-0074 on a net whose guide the router had left); with placement
-  estimates it saw 406 hold misses where the extraction saw none and added
-  357 hold buffers. Slew misses on long nets are therefore taken up at global
-  route, before the detailed route.
+- The buffered step's detailed route goes over the whole block again
+  (r13: 29 min at 14 threads, peak 28.3 GB), and a few nets that the step
+  did not touch come out of it with other wires: on r13, 78 of 68,412 nets
+  differ in wire length or shape count between 5_4_eco_swap.odb and
+  5_4_eco_route.odb (counted with odb), 13 of them the nets whose pins
+  changed, and one net is new. The swap step after it, on a new extraction,
+  is what checks the result. Nets that the resizer creates are timed on the
+  wire load model until they are routed (EST-0027).
+- An earlier form of the buffered step used placement estimates and is
+  gone: it saw 406 hold misses where the extraction saw none and added 357
+  hold buffers (r5), and with the flow's guides loaded as parasitics it
+  stopped with RSZ-0074.
 - A hold miss whose data path is LVT throughout cannot be mended by a swap.
   r5e ended at +0.7 ps; in the stage's second version a re-extraction after
   the (void) resizer swaps had read -0.3 ps at u_wmem3.u_sram/we_in, on such

@@ -390,9 +390,30 @@ through 18 buffers on split long nets (``wire*``, ``place*``,
 ECO's swaps every cell on it is SLVT and it stands at -27.6 ps
 (``runs/eco.rst``). One net of u_unpack with 91 loads, ``net11452``, which
 the global route saw under the slew limit, slewed 321 to 324 ps at SS at 14
-of them. Where the global route's estimate parts from the extraction on
-these nets (layers, detours or the estimate itself) was not read this
-session.
+of them.
+
+Where the estimate and the extraction part on that path was read on r12's
+own databases (run r12e: the global-route database with global-route
+parasitics and ``flow/set_rc.tcl``, against the routed database before the
+ECO with the ECO's extraction; same cells on both)::
+
+                                  global route   routed, extracted
+  launch clock at stage_addr_q[14]/CLK   355.5          342.8 ps
+  data path, CLK to D                    943.5          991.6 ps
+  capture clock at access_rdata[16]     1302.1         1289.9 ps
+  slack                                  -15.3          -64.2 ps
+
+The two clock arrivals moved together (12.7 and 12.2 ps earlier), so the
+49 ps are the data path's: 48.1 ps over its 30 stages, most of it in the
+stages that drive the long nets between the split-net buffers, whose
+extracted capacitance was 18 to 39% over the estimate: ``wire17280``'s net
+16.9 to 20.0 fF (``place11756`` 33.7 to 43.9 ps), ``wire16537``'s 13.7 to
+19.0 fF (``wire17444`` 31.3 to 38.7 ps), ``max_length17071``'s 13.6 to
+18.7 fF (``wire17070`` 30.3 to 36.6 ps). ``net11452`` read less wire
+capacitance extracted than estimated (14.7 against 18.0 fF), so its slew
+miss is not a capacitance error. The layers and detours of those nets were
+not read. Instead of a larger margin at global route, the ECO stage now
+repairs such misses on the extraction itself (``runs/eco.rst``).
 
 Run r13 is r12's tree again with the global route of ``d9ad401`` (run at
 one thread beside r12's detailed route, in 1 h 55 min, 44 min of it pin
