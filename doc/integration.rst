@@ -74,6 +74,40 @@ Software sequence
 Weight-window and descriptor accesses during a frame complete with PSLVERR and
 change nothing.
 
+Power
+-----
+
+Figures of run r13, the signed-off database, from the sign-off command's
+power and IR checks (TT, activity of the sign-off bench over its
+back-to-back frames, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Total over the frames
+     - 43.00 mW
+   * - of which the ten SRAM macros
+     - 20.05 mW, the fakeram views' stated figures, not a model of a real
+       SRAM
+   * - of which the clock network
+     - 5.65 mW
+   * - of which leakage
+     - 1.43 mW at TT
+   * - Energy of the measured window
+     - 2,534 nJ over 58,931 ns
+   * - Static IR drop, each rail
+     - 0.93% (6.53 mV), fed from the M9 straps
+   * - Idle stretch against full load, standard cells
+     - 4.51% (1.023 mW idle against 22.66 mW over the frames;
+       ``make idle-ratio`` on r13's routed netlist with its SPEF)
+
+The SRAMs are the kit's fakeram abstractions: their LEF and Liberty give
+pins, blockages, a typical timing view and stated power, and no layout.
+The block's constraints time them with that typical view at every corner,
+with a 10% derate on the macros (5% on the standard cells and nets).
+
 Test
 ----
 
@@ -90,7 +124,8 @@ into ``build/views/<variant>/``. It depends on the flow's ``final`` target, so
 ``make signoff`` builds them as well. The LEF and the two Liberty models are
 also committed in ``views/``, and sign-off compares them with the ones just
 built. After a run that changes them, ``make update-views`` copies the new
-ones there, to be committed. The committed views are run r9's. On run r1
+ones there, to be committed. The committed views are run r13's, the
+database that signed off. On run r1
 the views took 10 to 15 minutes
 with two threads, depending on the load of the machine. The slice placement
 script and its run record are part of the repository itself.
@@ -188,9 +223,10 @@ in the own-check table of the verification note. A model of the other corner
 fails at 195 ports, which shows that the check can fail. The check took 6
 to 9 minutes on run r1, most of it in the two flat sessions.
 
-Worst arc of each group on run r9, in ps (``make liberty-check
-FLOW_VARIANT=r9``; the flat figures are the block's own timing, the gap is
-model minus flat at the port where the two part most):
+Worst arc of each group on run r13, whose models are the committed ones, in
+ps (``make liberty-check FLOW_VARIANT=r13``; the flat figures are the
+block's own timing, the gap is model minus flat at the port where the two
+part most):
 
 .. list-table::
    :header-rows: 1
@@ -203,33 +239,33 @@ model minus flat at the port where the two part most):
      - FF model
      - FF gap
    * - Map setup (``map_*``)
-     - 140.78
-     - 140.88
-     - +1.12
-     - 76.32
-     - 76.41
-     - +0.93
+     - 161.40
+     - 161.52
+     - +2.13
+     - 88.75
+     - 88.86
+     - +1.56
    * - Map hold (``map_*``)
-     - 182.86
-     - 182.28
-     - -1.38
-     - 146.91
-     - 146.56
-     - -1.02
+     - 186.95
+     - 186.55
+     - -2.35
+     - 137.86
+     - 137.68
+     - -1.60
    * - Clock-to-output (``res_*``)
-     - 483.62
-     - 483.11
+     - 490.99
+     - 490.48
      - -1.01
-     - 287.86
-     - 287.40
+     - 289.46
+     - 288.99
      - -0.98
    * - APB setup (``psel``, ``paddr``, ``pwdata``)
-     - 218.93
-     - 220.36
-     - +1.43
-     - 110.60
-     - 111.59
-     - +0.99
+     - 225.03
+     - 226.47
+     - +1.44
+     - 118.87
+     - 119.87
+     - +1.00
 
 Both models pass within the 5 ps tolerance. On r1 the check had failed at
 ``res_tdata[25]`` to ``res_tdata[31]``, whose model clock-to-output was early

@@ -290,7 +290,12 @@ After routing, the ECO stage swaps cells between the LVT and SLVT flavours
 (same outline and pins, so no wire changes) on the extracted layout: SLVT on
 paths under a 10 ps setup margin and on the drivers of slew misses, LVT on
 hold misses where setup has room, and an SRAM's own gate to SLVT for a hold
-miss at that SRAM. Global routing splits nets longer than 90 um that a
+miss at that SRAM. Where a miss is left after the swaps, the resizer
+repairs it with buffers and new sizes on the same extraction (slew and
+capacitance with a 10% margin, setup to +10 ps, hold to +2 ps where it
+misses), only the new and resized cells are legalized, the nets whose pins
+changed are routed globally again, the block is routed in detail again, and
+the swaps run once more on a new extraction. Global routing splits nets longer than 90 um that a
 standard cell drives and repairs slew and capacitance again after each
 legalization until no miss is left (at most three rounds), and again after
 timing repair where a miss is left; each output port's buffer stands next

@@ -66,6 +66,23 @@ slice-check:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slice_check.tcl RUN_LOG_NAME_STEM=slice_check \
 	  SLICE_SITES=$(abspath $(SLICE_SITES)) SLICE_LIMIT_UM=$(SLICE_LIMIT_UM)
 
+# SLICE SHARE AND PICTURE
+# A measurement, not a check: the share of the array's own logic inside the
+# region that the slice script logged at placement, and a picture of it.
+SLICE_REGION_LOG ?= $(LOGS)/3_1_place_gp_skip_io.log
+SLICE_BOXES = $(abspath $(CHECK_DIR))/slices/boxes.txt
+.PHONY: slice-share slice-image
+slice-share:
+	@mkdir -p $(dir $(SLICE_BOXES))
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slice_share.tcl RUN_LOG_NAME_STEM=slice_share \
+	  SLICE_SITES=$(abspath $(SLICE_SITES)) SLICE_REGION_LOG=$(abspath $(SLICE_REGION_LOG)) SLICE_BOXES=$(SLICE_BOXES)
+
+slice-image: slice-share
+	IMAGE_INPUT=$(abspath $(SIGNOFF_DB)) IMAGE_DEF=$(abspath $(CHECK_DIR))/slices/final.def \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/write_def.tcl
+	IMAGE_DEF=$(abspath $(CHECK_DIR))/slices/final.def IMAGE_LEFS="$(IMAGE_LEFS)" SLICE_BOXES=$(SLICE_BOXES) \
+	  IMAGE_OUTPUT=$(abspath $(CHECK_DIR))/slices/slices.png klayout -zz -r scripts/slice_image.py
+
 # CELL MODELS
 # Taken from the kit at run time, never kept in the repository.
 $(CELL_MODELS): scripts/cell_models.tcl

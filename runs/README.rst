@@ -283,6 +283,14 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 1 buffer, 1 cell resized, 13 nets routed again
      - 
+   * - r13, sign-off (ECO of c8c57a8)
+     - whole sign-off run with --record: SIGNOFF PASS
+     - +10.7 (SS); +179.7 TT, +238.6 FF
+     - 0.0
+     - +0.3 (FF)
+     - 0 routing markers, DRC and LVS pass
+     - every clock and electrical item passes; worst signal slew 263.5 ps
+     - 66,968 placed
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

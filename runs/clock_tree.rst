@@ -166,4 +166,11 @@ Open
 - r12's routed clock wire (make clock-layers): 13.3 mm on 437 nets, 31.0%
   on M2, 26.5% on M3, 29.8% on M4, 12.1% on M5, 0.5% on M6, although the
   global route is set to M4 and M5 for clock nets; the wire estimate takes
-  r1's routed mix, which this matches (33 / 27 / 28 / 11%).
+  r1's routed mix, which this matches (33 / 27 / 28 / 11%). r13 (signed
+  off) gives the same: 13.3 mm, 30.7 / 26.6 / 30.0 / 12.1 / 0.6% on M2 to
+  M6.
+- r13's clock report (``make clock-report``, final database): ``clk``
+  286.3 ps mean insertion and 124.5 ps skew over 21 gate groups at SS
+  (191.8 / 81.5 ps at FF), port register furthest from the mean +37.2 ps
+  (``u_unpack.valid_seen_q``); sign-off's port skew 37.2 ps (limit 50 ps)
+  and clock slew 35.8 ps at TT (limit 60 ps).

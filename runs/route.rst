@@ -423,4 +423,19 @@ at +2.8 ps, then::
   Before repair: 0 slew and 0 capacitance misses
 
 and the stage ended at -1.2 ps, TNS -1.2 ps, with no slew or capacitance
-miss (r12: -15.4 ps). r13 was not detailed-routed in this session.
+miss (r12: -15.4 ps).
+
+r13's detailed route (12 threads, the flow's do-5_2_route target run by
+hand, its stage stamp set from the same content afterwards) took 1 h 8 min
+and ended with no violation after 7 passes::
+
+   [INFO DRT-0199]   Number of violations = 21477.   (pass 0, 19 min)
+   [INFO DRT-0199]   Number of violations = 2690.    (pass 1)
+   [INFO DRT-0199]   Number of violations = 1910.    (pass 2)
+   [INFO DRT-0199]   Number of violations = 42.      (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 6)
+
+Extracted, setup read -36.4 ps (TNS -65.9 ps) against -1.2 ps at global
+route, hold -0.9 ps, with no slew or capacitance miss; the ECO stage took it
+to +10.7 ps and hold +0.3 ps (``runs/eco.rst``), and r13 signed off
+(``runs/signoff.rst``).

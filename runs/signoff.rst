@@ -1,3 +1,78 @@
+Sign-off, run r13
+=================
+
+Run r13 is r12's tree database (r8's placement, tree step of ``90c29b5``)
+with the global route of ``d9ad401`` (one thread), a detailed route at 12
+threads through the flow's own target, and ``make eco`` of ``c8c57a8`` at
+14 threads (``runs/route.rst``, ``runs/eco.rst``); ``make final`` and
+``make update-views`` followed, and make found every stage's inputs equal
+to those of ``c8c57a8``. The run, beside the own checks, took 29 minutes::
+
+   signoff run signoff/balclutha_npu.toml -D variant=r13 --record
+
+   SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every check line is in ``runs/signoff_r13.txt``, and the 20 figures it
+wrote are the committed ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r13
+   * - Setup, function, SS / TT / FF
+     - -27.6 / +168.3 / +233.9 ps
+     - +10.7 / +179.7 / +238.6 ps (SS: ``u_regs.stage_addr_q[14]`` to ``u_regs.access_rdata[16]``)
+   * - Setup, shift, SS
+     - 
+     - +5.56 ns
+   * - Hold, worst corner
+     - +2.1 ps (FF)
+     - +0.3 ps (FF, ``u_core.u_fetch.map_addr[6]`` to ``u_map1.u_sram/addr_in[6]``); shift +6.5 ps (FF, ``paddr[4]``)
+   * - Port skew (clk, SS)
+     - 37.2 ps
+     - 37.2 ps (``u_unpack.valid_seen_q``)
+   * - Clock slew (TT)
+     - worst 36.5 ps
+     - worst 35.8 ps (``u_core.u_gru.slot_q[0]``)
+   * - Signal slew (limit 320 ps)
+     - 14 pins at FF, 321 to 324 ps
+     - none over; worst 263.5 ps at FF (``_081904_/B``)
+   * - Placed cells / wire / vias
+     - 67,020 / 651 mm
+     - 66,968 / 651 mm / 722,508
+   * - Power at TT / IR drop
+     - 43.03 mW / 0.93%
+     - 43.00 mW (macros 20.05 mW) / 0.93% (6.53 mV)
+   * - DRC, LVS, routing, gate-level bench, equivalence, clocks
+     - pass (clocks failed on its pending row only)
+     - pass
+
+The hold figure of +0.3 ps at an SRAM address pin at FF is a thin margin:
+the ECO's swap step repairs hold only below zero, and nothing in the flow
+keeps a hold margin after the last route. A top that times this block flat,
+with other parasitics around it, may read it differently.
+
+Own checks on r13 (``make <target> FLOW_VARIANT=r13``), all pass: SLVT share
+7.7% (5,188 of 66,968), clock-gate coverage 99.83% (6,602 of 6,613), slice
+check 1,536 registers at 0.000 um with none missing, scan shift on all 8
+chains, both Liberty models within 5 ps of the flat block (worst 2.35 ps at
+SS, 1.60 ps at FF), XCHECK PASS, floorplan and scan target checks (six
+floorplan items, utilisation 52.7%). The clock report (``make
+clock-report``): ``clk`` 286.3 ps mean insertion, 124.5 ps skew over 21 gate
+groups at SS (191.8 / 81.5 ps at FF), port register furthest from the mean
++37.2 ps (``u_unpack.valid_seen_q``); ``pclk`` 159.4 ps, 22.8 ps. The clock
+layer measurement (``make clock-layers``): 13.3 mm of clock wire, 30.7% on
+M2, 26.6% on M3, 30.0% on M4, 12.1% on M5, 0.6% on M6. The idle ratio (``make idle-ratio``, routed netlist with r13's SPEF at TT,
+activity from two netlist simulations of the testbench's workload, one per
+window, whose bounds come from an RTL run of the same workload; about 2 hours
+beside the sign-off run and the other own checks):
+4.51%, standard cells 1.0229 mW in the idle stretch (641,250 to 647,250 ns)
+against 22.6620 mW over the back-to-back frames (581,845 to 640,776 ns),
+limit 15% (r9: 4.10%). The
+layout picture is ``runs/r13_final.png``.
+
 Sign-off, run r12
 =================
 

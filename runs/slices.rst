@@ -54,11 +54,44 @@ input net, and once synthesis tied SE and SI to ``scan_en`` that net had a
 pin on every flop, so the step took 326 s (r6) and 370 s (r7) against 21 s
 (r5). It now follows each net's driver only, which finds the same cells.
 
-Not yet done
-------------
+Result on the signed-off database (r13)
+---------------------------------------
 
-- The slice check on the final routed database of the frozen RTL (registers
-  found, placed and checked, largest distance) and the slice picture with
-  the registers highlighted. r1's routed database gave 1,536 registers and a
-  largest distance of 0.000 um (``make slice-check``).
-- The share of the array's own logic that lies inside its region.
+``make slice-check FLOW_VARIANT=r13`` on r13's final routed database::
+
+  Read .../r13/slice_sites.txt: 1536 registers
+  Read .../r13/6_final.odb: 1536 of them found
+  PASS largest distance 0.000 um (u_core.u_array.g_column\[0\].g_row\[0\].u_pe.weight_q\[0\]$_DFFE_PP_), limit 2.0 um, 0 registers beyond it, 0 missing
+
+r13's placement is r8's, so its region is the one in r8's placement log
+(``Slices: 8 columns of 18.72 um over x 77.68 to 227.42, array region 36.46
+um tall from y 86.94``). ``make slice-share`` (scripts/slice_share.tcl)
+takes that line, finds the array's own logic on the final database as the
+slice script does (the input cone of the 1,536 registers back to the first
+flop, port or macro, with the buffers and resized cells that the flow added
+in it), and counts a cell as inside when its centre lies in the region::
+
+  make slice-share FLOW_VARIANT=r13 SLICE_REGION_LOG=build/flow/logs/asap7/balclutha_npu/r8/3_1_place_gp_skip_io.log
+  Region from .../r8/3_1_place_gp_skip_io.log: x 77.68 to 227.42, y 86.94 to 123.40 um
+  Array logic: 24088 cells, 3032.2 um2, in the input cone of 1536 slice registers (registers included)
+  SLICE SHARE 86.4% of the cells (20817 of 24088), 88.6% of their area (2687.5 of 3032.2 um2) inside the region
+
+It is a measurement with no limit; it fails only where it cannot measure.
+Given a log without the region line (r13's global-route log) it stopped
+with ``[ERROR CHK-0012] FAIL no 'Slices: ... array region' line``.
+
+``make slice-image`` draws the picture below from the same boxes
+(``runs/slices_r13.png``): the region in yellow, the slice registers in red
+and the rest of the array's cone in blue, over the cell outlines and
+macros. Most of the cone outside the region lies east of it, above and
+beside the east end of the macro band; which units those cells come from
+was not read.
+
+.. image:: slices_r13.png
+
+Not done
+--------
+
+- The release run synthesises the frozen RTL once more; its placement log
+  is the record of the script on that netlist, and it is not in this table
+  yet.
