@@ -127,14 +127,21 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done $(if $(wildcard $(
 	$(ORFS) do-gds
 	touch $@
 
-# The sign-off command first, then every check of our own, so that one miss
-# does not hide the others. The target fails if either part failed.
+# The sign-off command and every check of our own side by side, so that one
+# miss does not hide the others; the own checks run CHECK_JOBS at a time
+# (each at CHECK_THREADS), and the sign-off command's output is printed
+# after them from its log. The target fails if either part failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_ARGS ?=
+CHECK_JOBS ?= 4
+SIGNOFF_LOG = $(BUILD)/signoff_$(FLOW_VARIANT).log
 signoff: final
 	status=0; \
-	signoff run signoff/balclutha_npu.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks clock-report clock-layers xcheck check-floorplan || status=1; \
+	signoff run signoff/balclutha_npu.toml -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & \
+	signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k -j$(CHECK_JOBS) own-checks clock-report clock-layers xcheck check-floorplan || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 early: place

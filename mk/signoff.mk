@@ -108,10 +108,13 @@ scan-shift: $(CELL_MODELS)
 # IDLE RATIO
 # The windows come from an RTL run of the workload, whose cycles the netlist
 # repeats exactly. Each window is then simulated on the netlist in a run of
-# its own, because a SAIF dump can't be paused. Each run takes about 40
-# minutes, and the two can go side by side (make -j2 idle-ratio).
+# its own, because a SAIF dump can't be paused. The two runs can go side by
+# side (make -j2 idle-ratio; make signoff runs its own checks with -j). The
+# netlist model's build, which took 41 minutes at 2 jobs on r13, uses
+# POWER_BUILD_JOBS compiler jobs; they change the build's speed, not the model.
 POWER_DIR := $(CHECK_DIR)/power
-VERILATOR_POWER := verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-INITIALDLY
+POWER_BUILD_JOBS ?= 8
+VERILATOR_POWER := verilator --binary --timing -j $(POWER_BUILD_JOBS) -Wno-fatal -Wno-INITIALDLY
 
 $(POWER_DIR)/windows.txt: $(CHECK_RTL) $(CHECK_SRAM_MODELS) tb/balclutha_npu_tb.sv
 	mkdir -p $(POWER_DIR)

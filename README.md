@@ -170,7 +170,7 @@ run of the last landing, on a clean checkout, took 30 min 27 s (commit
     make final          # fill, final report, GDS
     make views          # GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in build/views/<variant>/
     make slice-share    # share of the array's logic inside its region; make slice-image draws it
-    make signoff        # the views, the whole sign-off run, then the own checks (own-checks with liberty-check, clock-report, clock-layers, xcheck, check-floorplan)
+    make signoff        # the views, then the whole sign-off run beside the own checks (own-checks with liberty-check, clock-report, clock-layers, xcheck, check-floorplan; CHECK_JOBS at a time)
 
 Results go to `build/`, which should be a link to a folder outside the
 checkout. Every result is rebuilt from committed files.
