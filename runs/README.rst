@@ -291,10 +291,18 @@ detailed routing and DRC were not run at this point of the flow.
      - 0 routing markers, DRC and LVS pass
      - every clock and electrical item passes; worst signal slew 263.5 ps
      - 66,968 placed
+   * - release 1.0, first attempt: make signoff from a clean checkout of 7d49bb4 (14 threads)
+     - stopped with the session in detailed route
+     - -1.19 at global route (as r13)
+     - -1.19
+     - 
+     - 0
+     - synthesis netlist and slice sites byte-identical to r13's; detailed-route passes 0 to 2 as r13's
+     - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
 
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
-:doc:`eco` and :doc:`slices`.
+:doc:`eco`, :doc:`slices` and :doc:`release`.

@@ -92,6 +92,10 @@ was not read.
 Not done
 --------
 
-- The release run synthesises the frozen RTL once more; its placement log
-  is the record of the script on that netlist, and it is not in this table
-  yet.
+- The first release run (``runs/release.rst``) synthesised the frozen RTL
+  once more, at ``7d49bb4``, and got a netlist byte-identical to r8's; the
+  script logged the same region (``Slices: 8 columns of 18.72 um over x
+  77.68 to 227.42, array region 36.46 um tall from y 86.94``, 1,536
+  registers placed and fixed) and wrote a byte-identical site list. That run
+  was stopped before routing ended, so its final database has no slice
+  check.
