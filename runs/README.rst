@@ -292,12 +292,12 @@ detailed routing and DRC were not run at this point of the flow.
      - every clock and electrical item passes; worst signal slew 263.5 ps
      - 66,968 placed
    * - release 1.0, first attempt: make signoff from a clean checkout of 7d49bb4 (14 threads)
-     - stopped with the session in detailed route
-     - -1.19 at global route (as r13)
-     - -1.19
-     - 
+     - stopped with the session in the ECO stage
+     - -1.19 at global route, -36.4 routed, -5.6 after the first swaps (as r13)
+     - -65.9 routed
+     - -0.9 routed, +0.3 after the swaps
      - 0
-     - synthesis netlist and slice sites byte-identical to r13's; detailed-route passes 0 to 2 as r13's
+     - synthesis netlist and slice sites byte-identical to r13's; detailed route 1 h 12 min, passes as r13's
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated

@@ -14,8 +14,8 @@ checks but before its sign-off run, from a clean clone of commit
    make signoff NUM_CORES=14 SIGNOFF_ARGS=--record
 
 It ran beside r13's sign-off run and own checks, and was stopped with the
-session during its detailed route, so it gives no verdict. What it had made
-by then equals r13 wherever it was compared:
+session in its ECO stage, so it gives no verdict. What it had made by then
+equals r13 wherever it was compared:
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +38,18 @@ by then equals r13 wherever it was compared:
      - WNS -1.19 ps, TNS -1.19 ps, the same useful-skew and slew-round lines
        (r13: -1.2 ps, one thread)
    * - Detailed route (14 threads)
-     - from 17:33; passes 0 to 2 by 18:38
-     - 21,477, 2,690 and 1,910 violations after passes 0 to 2, as r13's
-       (12 threads)
+     - 1 h 12 min 29 s (17:33 to 18:46), peak 26.5 GB
+     - 21,477, 2,690, 1,910, 42, 5, 5 and 0 violations after passes 0 to 6,
+       as r13's (12 threads)
+   * - ECO, first swap step
+     - 18:46 to 18:52
+     - extracted -36.4 ps, TNS -65.9 ps, hold -0.9 ps, no slew miss; 75
+       cells to SLVT, 3 to LVT, 1 SRAM gate; then -5.6 ps, hold +0.3 ps:
+       every line as r13's
 
-The flow thus repeated r13 through the first passes of the detailed route
-at other thread counts. Whether the rest (the remaining passes, the ECO,
-the sign-off run and the own checks) repeats is what the next attempt
-decides. ``make signoff`` now runs the sign-off command beside the own
+The flow thus repeated r13 through the detailed route and the ECO's first
+step at other thread counts. Whether the rest (the ECO's buffered step, the
+sign-off run and the own checks) repeats is what the next attempt decides. ``make signoff`` now runs the sign-off command beside the own
 checks (commit ``a165b13``); one after the other, as in this attempt, they
 would have taken an estimated 2 h 10 min after the views (r13: 29 min for
 the sign-off command; the own checks, run beside it there, are put at about

@@ -97,5 +97,4 @@ Not done
   script logged the same region (``Slices: 8 columns of 18.72 um over x
   77.68 to 227.42, array region 36.46 um tall from y 86.94``, 1,536
   registers placed and fixed) and wrote a byte-identical site list. That run
-  was stopped before routing ended, so its final database has no slice
-  check.
+  was stopped in its ECO stage, so it has no final database to check.

@@ -30,9 +30,9 @@ afterwards), and then `make eco` (14 threads), `make final` and the views;
 `runs/README.rst` lists each step. **Release 1.0 is not made yet.** A first
 release run, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean
 checkout of `7d49bb4` with an empty `build/`, was stopped with the session
-in its detailed route; up to there it equalled r13 (the same synthesised
-netlist, slice sites, global-route slack and detailed-route violation
-counts; `runs/release.rst`).
+in its ECO stage; up to there it equalled r13 (the same synthesised
+netlist, slice sites, global-route slack, detailed-route violation counts
+and extracted slack; `runs/release.rst`).
 
 What closed r12's last two misses (setup -27.6 ps at
 `u_regs.access_rdata[16]`, 14 pins of one u_unpack net at 321 to 324 ps):
