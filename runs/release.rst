@@ -46,10 +46,16 @@ equals r13 wherever it was compared:
      - extracted -36.4 ps, TNS -65.9 ps, hold -0.9 ps, no slew miss; 75
        cells to SLVT, 3 to LVT, 1 SRAM gate; then -5.6 ps, hold +0.3 ps:
        every line as r13's
+   * - ECO, buffered step
+     - from 18:52; still in its detailed route at 19:17
+     - 1 buffer, 1 cell resized, pins swapped on 3, the same 13 nets, the
+       resizer's +10.4 ps, and 181 violations after the route's first pass:
+       as r13's
 
 The flow thus repeated r13 through the detailed route and the ECO's first
-step at other thread counts. Whether the rest (the ECO's buffered step, the
-sign-off run and the own checks) repeats is what the next attempt decides. ``make signoff`` now runs the sign-off command beside the own
+step, and into the buffered step, at other thread counts. Whether the rest
+(the end of the buffered step, the second swap step, the sign-off run and
+the own checks) repeats is what the next attempt decides. ``make signoff`` now runs the sign-off command beside the own
 checks (commit ``a165b13``); one after the other, as in this attempt, they
 would have taken an estimated 2 h 10 min after the views (r13: 29 min for
 the sign-off command; the own checks, run beside it there, are put at about
