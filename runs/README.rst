@@ -299,6 +299,14 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - synthesis netlist and slice sites byte-identical to r13's; detailed route 1 h 12 min, passes as r13's
      - 
+   * - release 1.0: make signoff from a clean checkout of 832fbd6 (14 threads), then signoff run --release
+     - whole flow, sign-off and own checks in 4 h 36 min: SIGNOFF PASS; --release: SIGNOFF PASS
+     - -1.19 at global route, -36.4 routed, +10.7 after the ECO (SS); +179.7 TT, +238.6 FF
+     - 0.0
+     - +0.3 (FF)
+     - 0 routing markers, DRC and LVS pass
+     - every figure as r13's; routed netlist and DEF byte-identical to r13's; detailed route 59 min
+     - 66,968 placed
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

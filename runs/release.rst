@@ -2,7 +2,176 @@ Release 1.0
 ===========
 
 Release 1.0 is one ``make signoff`` from a clean checkout with ``build/``
-empty, at a pinned thread count. It is not made yet.
+empty, at a pinned thread count. It was made from commit ``832fbd6`` and
+gives SIGNOFF PASS, every own check passing, and the same figures as run r13
+throughout.
+
+Release run
+-----------
+
+Started on 2026-12-26 at 19:51:17 UTC from a fresh ``git clone`` of commit
+``832fbd6`` (the flow's stage inputs are those of ``c8c57a8``, on which r13
+was made), with ``build/`` a link to an empty folder::
+
+   make signoff NUM_CORES=14 SIGNOFF_ARGS=--record
+
+No other flow or sign-off job ran on the machine until its sign-off run had
+ended.
+Verdict of its sign-off run (``build/flow/signoff_base.log``)::
+
+   SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The make target ended at 00:27:06 with exit status 0: 4 h 35 min 49 s in
+all. Its own checks (``own-checks``, ``clock-report``, ``clock-layers``,
+``xcheck``, ``check-floorplan`` and, through the views, ``liberty-check``)
+all passed, and ``make slice-share slice-image`` on the same database
+afterwards (37 s) gave the region share below. The whole log was kept
+outside the checkout and is not committed; the lines quoted here are from
+it.
+
+.. list-table:: Stages (times UTC, from the results' file times and the logs)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Compared with r13
+   * - Synthesis
+     - 19:51 to 19:57:41 (Yosys 5 min 40 s)
+     - ``1_2_yosys.v`` byte-identical to r8's, which r13 uses (``cmp``)
+   * - Floorplan
+     - to 20:01:28
+     - 
+   * - Placement with the slice script
+     - to 20:31:27 (global placement 21 min 12 s)
+     - ``slice_sites.txt`` byte-identical (1,536 registers)
+   * - Clock tree
+     - to 20:41:14 (7 min 57 s in OpenROAD)
+     - 
+   * - Global route
+     - to 21:26:49 (45 min 34 s)
+     - every ``final`` line of the repair tables, the via count and the
+       congestion lines equal r13's; 249 hold buffers
+   * - Detailed route (14 threads)
+     - to 22:25:52 (59 min 8 s), peak 26,759,008 KB
+     - 21,477, 2,690, 1,910, 42, 5, 5 and 0 violations after passes 0 to 6,
+       as r13's (12 threads)
+   * - ECO: swaps, buffered step, swaps
+     - 22:26:22 to 23:10:58 (the buffered step's detailed route 26 min
+       56 s, peak 27,584 MB)
+     - -36.4 ps, hold -0.9 ps extracted; 75 cells to SLVT, 3 to LVT, 1 SRAM
+       gate; -5.6 ps; 1 buffer in 2 nets, pins swapped on 3, +10.4 ps at the
+       resizer; 181, 113, 114, 1, 0 violations; +10.7 ps, hold +0.3 ps, no
+       further swap: every line as r13's
+   * - Fill, final report, GDS
+     - to 23:19:47
+     - ``6_final.v`` and ``6_final.def`` byte-identical to r13's; the SPEF
+       differs only in its date line, the SDC in the order of two derate
+       lines
+   * - Views
+     - to 23:26:51
+     - the LEF and both Liberty models equal the committed ones (sign-off
+       item ``rebuilt``, 3 of 3)
+   * - Sign-off command, with ``--record``
+     - 23:26:51 to 23:49:18 (22 min 27 s)
+     - SIGNOFF PASS, 29 passed; ``runs/signoff.csv`` rewritten with the same
+       20 figures (the clone's tree stayed clean)
+   * - Own checks, 4 at a time beside it
+     - 23:26:51 to 00:27:06 (the idle ratio last; from 23:56 the
+       release-bar run below ran beside them)
+     - all pass (table below)
+
+Figures beside the README's
+---------------------------
+
+Every figure that the README gives for r13 came out the same in the
+release run; there is no difference to explain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - README (r13)
+     - Release 1.0
+   * - Setup SS / TT / FF, function
+     - +10.7 / +179.7 / +238.6 ps
+     - +10.651 / +179.71 / +238.60 ps (worst at SS:
+       ``u_regs.stage_addr_q[14]`` to ``u_regs.access_rdata[16]``)
+   * - Shift mode setup, SS
+     - +5.56 ns
+     - +5.561 ns
+   * - Hold, worst
+     - +0.3 ps FF function, +6.5 ps FF shift
+     - +0.276 ps (``u_map1.u_sram/addr_in[6]``), +6.5 ps (``paddr[4]``)
+   * - Clock port skew at SS / clock slew at TT
+     - 37.2 ps / 35.8 ps
+     - 37.241 ps (``u_unpack.valid_seen_q``) / 35.773 ps
+       (``u_core.u_gru.slot_q[0]``)
+   * - Worst signal slew (SS / FF)
+     - 259.9 / 263.5 ps
+     - 259.9 / 263.5 ps at ``_081904_/B``, 0 pins over
+   * - Power at TT / static IR drop
+     - 43.00 mW / 0.93%
+     - 42.996 mW / 0.932% (6.53 mV, VSS)
+   * - Cells synthesised / wire / vias
+     - 62,486 / 651 mm / 722,508
+     - 62,486 / 651,218 um / 722,508
+   * - DRC, routing, LVS, gatesim, equiv, rtl, coverage, mutants
+     - pass; 99.4% lines, 99.0% branches; 28 of 30, 19 of 20
+     - pass; 99.39% lines, 98.99% branches; 28 of 30, 19 of 20
+   * - SLVT share / gated flops
+     - 7.7% / 99.83%
+     - 7.7% (5,188 of 66,968) / 99.83% (6,602 of 6,613)
+   * - Slice placement
+     - 1,536 registers, 0.000 um
+     - 1,536 registers, 0.000 um, 0 missing
+   * - Clock report, ``clk`` at SS (FF)
+     - mean 286.3 ps, skew 124.5 ps (191.8, 81.5)
+     - 286.3, 124.5 ps (191.8, 81.5); port register +37.2 ps
+   * - Clock wire layers
+     - M2 30.7%, M3 26.6%, M4 30.0%, M5 12.1%, M6 0.6%
+     - the same
+   * - Liberty against the flat block
+     - 2.35 ps SS, 1.60 ps FF
+     - 2.35 ps SS (``map_tlast`` hold), 1.60 ps FF
+   * - Idle ratio
+     - 4.51%
+     - 4.51% (standard cells 1.0229 mW idle against 22.6620 mW over the
+       frames; the same windows)
+   * - Array logic inside its region
+     - 86.4% of cells, 88.6% of area
+     - 86.4% of cells (20,817 of 24,088), 88.6% of area (2,687.5 of
+       3,032.2 um2)
+   * - Scan, four-state reset, floorplan checks
+     - pass
+     - pass (8 chains; XCHECK PASS; utilisation 52.7%, aspect 1.999)
+
+Release bars
+------------
+
+With nothing open (``signoff/pending`` empty), the release run was
+followed in the same clone, on the same database, by::
+
+   signoff run signoff/balclutha_npu.toml -D variant=base --release --out build/signoff/release
+
+from 23:56:25 to 00:20:31 UTC (exit 0), whose last line is::
+
+   SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Under ``--release`` the ``record`` check compares the figures with
+``runs/signoff.csv`` and passed, 22 of 22 items; ``report.json`` gives
+``release: true`` and nothing left out.
+
+What the release does not show
+------------------------------
+
+- The release run and r13 ran on one machine; the flow was not run on
+  another host or another version of the tools.
+- Thread counts differed from r13's (14 against 12 at the detailed route,
+  14 against 1 at the global route) and gave the same result; that is one
+  sample of each, not a proof that the result never depends on them.
+- The weak points listed in the README stand: hold at +0.3 ps at FF after
+  the last route, the ECO's second detailed route over the whole block, and
+  CI over its 20-minute aim.
 
 First attempt (stopped)
 -----------------------

@@ -1,3 +1,18 @@
+Sign-off, release 1.0
+=====================
+
+The release run (``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from a
+clean checkout of ``832fbd6``, 2026-12-26) ran the whole sign-off command
+with ``--record`` (22 min 27 s) and then ``signoff run --release`` on the
+same database (24 min 6 s)::
+
+   SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals r13's below; ``runs/signoff.csv`` was rewritten with the
+same 20 values. ``runs/release.rst`` has the stages and the comparison,
+``runs/release_1.0.txt`` both runs' output.
+
 Sign-off, run r13
 =================
 

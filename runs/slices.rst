@@ -89,12 +89,18 @@ was not read.
 
 .. image:: slices_r13.png
 
-Not done
---------
+Release 1.0
+-----------
 
-- The first release run (``runs/release.rst``) synthesised the frozen RTL
-  once more, at ``7d49bb4``, and got a netlist byte-identical to r8's; the
-  script logged the same region (``Slices: 8 columns of 18.72 um over x
+- The first release attempt (``runs/release.rst``) synthesised the frozen
+  RTL once more, at ``7d49bb4``, and got a netlist byte-identical to r8's;
+  the script logged the same region (``Slices: 8 columns of 18.72 um over x
   77.68 to 227.42, array region 36.46 um tall from y 86.94``, 1,536
-  registers placed and fixed) and wrote a byte-identical site list. That run
-  was stopped in its ECO stage, so it has no final database to check.
+  registers placed and fixed) and wrote a byte-identical site list. That
+  attempt was stopped in its ECO stage.
+- Release 1.0 (``832fbd6``, a clean checkout) did the same again: the
+  netlist and the site list byte-identical to r8's and r13's, the same region
+  line; on its final database ``make slice-check`` gave 1,536 registers,
+  largest distance 0.000 um, none missing, and ``make slice-share`` 86.4% of
+  the cells (20,817 of 24,088) and 88.6% of the area inside the region, as
+  on r13. Each netlist went to the script as synthesised, with no hand edit.

@@ -8,31 +8,30 @@ dense layer, a 48-unit GRU whose state carries across frames and a 16-class
 output layer. The block `balclutha_npu` is one flat ASAP7 level with ten SRAM
 macros, built for 1.0 GHz.
 
-![Routed layout of run r13: the macro band along the south edge, logic above it](runs/r13_final.png)
+![Routed layout of release 1.0 (run r13, the same DEF): the macro band along the south edge, logic above it](runs/r13_final.png)
 
-**Status: SIGNOFF PASS on run r13.** The frozen RTL, taken through the
-committed flow (make found the inputs of every stage equal to those of
-commit `c8c57a8`), signs off in the function and shift modes at SS, TT and
-FF (`signoff run signoff/balclutha_npu.toml -D variant=r13 --record`, which
-wrote `runs/signoff.csv`; `runs/signoff.rst`):
+**Status: release 1.0, commit `832fbd6`: SIGNOFF PASS.** One
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
+`832fbd6` with an empty `build/` (2026-12-26, 4 h 36 min) took the frozen
+RTL through every stage of the committed flow and signs it off in the
+function and shift modes at SS, TT and FF, with every own check passing;
+`signoff run --release` on the same database passed the release bars
+(`runs/release.rst`, output in `runs/release_1.0.txt`):
 
     SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
 
-`signoff/pending` is empty, and every own check of `make signoff` passes on
-r13's database (table below). The committed LEF and Liberty models are
-r13's.
+`signoff/pending` is empty. `runs/signoff.csv` is the release run's
+(`--record`), and the committed LEF and Liberty models equal its views.
 
-r13 was not one `make signoff` from a clean checkout. It is r8's synthesis
-and placement with the tree step of `90c29b5` (run r12's tree), the global
-route of `d9ad401` at one thread, the detailed route at 12 threads through
-the flow's own target (its stage stamp set from the same content
-afterwards), and then `make eco` (14 threads), `make final` and the views;
-`runs/README.rst` lists each step. **Release 1.0 is not made yet.** A first
-release run, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean
-checkout of `7d49bb4` with an empty `build/`, was stopped with the session
-in its ECO stage; up to there it equalled r13 (the same synthesised
-netlist, slice sites, global-route slack, detailed-route violation counts
-and extracted slack; `runs/release.rst`).
+The release repeats run r13 exactly: the same synthesised netlist and slice
+sites, the same violation counts in every detailed-route pass, the same ECO
+repair, a byte-identical routed netlist and DEF, and every figure in the
+table below the same. r13 itself was assembled stage by stage (r8's
+synthesis and placement, the tree step of `90c29b5`, the global route of
+`d9ad401` at one thread, the detailed route at 12 threads, then `make eco`,
+`make final` and the views; `runs/README.rst`), with make finding every
+stage's inputs equal to those of commit `c8c57a8`, which `832fbd6` keeps.
 
 What closed r12's last two misses (setup -27.6 ps at
 `u_regs.access_rdata[16]`, 14 pins of one u_unpack net at 321 to 324 ps):
@@ -83,41 +82,44 @@ register-read response); runs r5 to r10 are the frozen RTL.
 
 ## Targets and measured results
 
+Each figure is the release 1.0 run's (`make signoff` from a clean checkout
+of `832fbd6`; `runs/release.rst`); run r13 gave every one the same.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | r13 sign-off, `c8c57a8` (sign-off bench) |
-| `clk` setup at SS, function | slack >= 0 | +10.7 ps (r12: -27.6 ps; r9: +11.4 ps; r1: -62.1 ps) | r13 sign-off, `c8c57a8` |
-| Setup at TT and FF, function | slack >= 0 | +179.7 ps, +238.6 ps | r13 sign-off, `c8c57a8` |
-| Shift mode setup | slack >= 0 | +5.56 ns at SS | r13 sign-off, `c8c57a8` |
-| Hold, both modes, every corner | slack >= 0 | met, worst +0.3 ps (FF, function); shift +6.5 ps (FF) | r13 sign-off, `c8c57a8` |
-| Clock port skew | 50 ps | 37.2 ps at SS, `u_unpack.valid_seen_q` (r1: 56.5 ps) | r13 sign-off, `c8c57a8` |
-| Clock slew | 60 ps at TT | 35.8 ps, `u_core.u_gru.slot_q[0]` (r9: 172.5 ps at one flop; r1: 63.1 ps) | r13 sign-off, `c8c57a8` |
-| Clock tree, by gate group (`make clock-report`) | figures | `clk`: mean insertion 286.3 ps, skew 124.5 ps over 21 gate groups at SS (191.8 / 81.5 ps at FF), port register furthest from the mean +37.2 ps (`u_unpack.valid_seen_q`); `pclk`: 159.4 ps, skew 22.8 ps; the same in the shift mode (r1: 323.2 ps, 116.1 ps) | `make clock-report`, r13 |
-| Clock wire layers (`make clock-layers`) | measured | 13.3 mm: M2 30.7%, M3 26.6%, M4 30.0%, M5 12.1%, M6 0.6% (global routing holds clock nets to M4-M5; the detailed router does not) | `make clock-layers`, r13 |
-| Signal slew | 320 ps | met: worst 263.5 ps at FF, 259.9 ps at SS (`_081904_/B`) (r12: 14 pins at 321 to 324 ps; r9: 1 pin at 339 ps; r1: 67 pins) | r13 sign-off, `c8c57a8` |
-| Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, aspect 1.999; utilisation 52.7% | r13 sign-off, `c8c57a8`; `make check-floorplan`, r13 |
-| Pins | maps west, results east, APB and scan north | met (floorplan check) | `make check-floorplan`, r13 |
-| Signal layers | M2 to M7, M8 and M9 power | met; 651 mm of wire on M2 to M7, 722,508 vias | r13 sign-off, `c8c57a8` |
-| DRC | no marker | pass, 0 markers | r13 sign-off, `c8c57a8` |
-| Routing rules | no marker | pass, 0 (detailed route 1 h 8 min at 12 threads; the ECO's route 29 min at 14 threads; 0 violations) | r13 sign-off, `c8c57a8` |
-| LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | r13 sign-off, `c8c57a8` |
-| Power | reported at TT | 43.00 mW over the frames (20.05 mW the macros' stated figures) | r13 sign-off, `c8c57a8` |
-| Static IR drop | <= 2% per rail | 0.93% (6.53 mV) | r13 sign-off, `c8c57a8` |
-| Idle power | <= 15% of full load | 4.51% (standard cells 1.023 mW in the idle stretch, 641,250 to 647,250 ns, against 22.66 mW over back-to-back frames, 581,845 to 640,776 ns; routed netlist with its SPEF, TT; r9: 4.10%) | `make idle-ratio`, r13 |
-| SLVT share | <= 32% of cells | 7.7% (5,188 of 66,968) | `make slvt-share`, r13 |
-| Gated flops | >= 95% | 99.83% (6,602 of 6,613) | `make gate-coverage`, r13 |
-| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um, none missing | `make slice-check`, r13 |
-| Array logic inside its region | measured | 86.4% of the cells (20,817 of 24,088), 88.6% of their area, in the region that the slice script chose | `make slice-share`, r13 (`runs/slices.rst`) |
-| Scan shift | every chain shifts | 8 chains pass on the final netlist | `make scan-shift`, r13 |
-| Four-state reset | no control output unknown | pass | `make xcheck`, r13 (RTL of `d67d459`) |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | r13 sign-off, `c8c57a8` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | r13 sign-off, `c8c57a8` |
-| Gate-level bench | synthesised and final netlists | pass on both, all runs | r13 sign-off, `c8c57a8` |
-| Netlist equivalence | final = synthesised, final = RTL | pass | r13 sign-off, `c8c57a8` |
-| Constraints | sdc, constrained, exceptions | pass | r13 sign-off, `c8c57a8` |
-| Hand-off views | rebuilt views equal the committed ones | pass (committed LEF and Liberty are r13's) | r13 sign-off, `c8c57a8` |
-| Hand-off timing models | agree with flat timing port by port within 5 ps (`make liberty-check`) | pass: worst gap 2.35 ps at SS, 1.60 ps at FF (r1: 8.3 ps at `res_tdata[31]`) | `make liberty-check`, r13 |
-| Cell count | planned 100,000 (lock) | 62,486 synthesised, 66,968 placed | r13 sign-off, `c8c57a8` |
+| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 | release 1.0, `832fbd6` (sign-off bench) |
+| `clk` setup at SS, function | slack >= 0 | +10.7 ps (r12: -27.6 ps; r9: +11.4 ps; r1: -62.1 ps) | release 1.0, `832fbd6` |
+| Setup at TT and FF, function | slack >= 0 | +179.7 ps, +238.6 ps | release 1.0, `832fbd6` |
+| Shift mode setup | slack >= 0 | +5.56 ns at SS | release 1.0, `832fbd6` |
+| Hold, both modes, every corner | slack >= 0 | met, worst +0.3 ps (FF, function); shift +6.5 ps (FF) | release 1.0, `832fbd6` |
+| Clock port skew | 50 ps | 37.2 ps at SS, `u_unpack.valid_seen_q` (r1: 56.5 ps) | release 1.0, `832fbd6` |
+| Clock slew | 60 ps at TT | 35.8 ps, `u_core.u_gru.slot_q[0]` (r9: 172.5 ps at one flop; r1: 63.1 ps) | release 1.0, `832fbd6` |
+| Clock tree, by gate group (`make clock-report`) | figures | `clk`: mean insertion 286.3 ps, skew 124.5 ps over 21 gate groups at SS (191.8 / 81.5 ps at FF), port register furthest from the mean +37.2 ps (`u_unpack.valid_seen_q`); `pclk`: 159.4 ps, skew 22.8 ps; the same in the shift mode (r1: 323.2 ps, 116.1 ps) | `make clock-report`, release 1.0 |
+| Clock wire layers (`make clock-layers`) | measured | 13.3 mm: M2 30.7%, M3 26.6%, M4 30.0%, M5 12.1%, M6 0.6% (global routing holds clock nets to M4-M5; the detailed router does not) | `make clock-layers`, release 1.0 |
+| Signal slew | 320 ps | met: worst 263.5 ps at FF, 259.9 ps at SS (`_081904_/B`) (r12: 14 pins at 321 to 324 ps; r9: 1 pin at 339 ps; r1: 67 pins) | release 1.0, `832fbd6` |
+| Outline | 2:1, 53% of the area left by macros and halos; die at most 36,721 um2 | 270.918 x 135.540 um = 36,720 um2, aspect 1.999; utilisation 52.7% | release 1.0, `832fbd6`; `make check-floorplan`, release 1.0 |
+| Pins | maps west, results east, APB and scan north | met (floorplan check) | `make check-floorplan`, release 1.0 |
+| Signal layers | M2 to M7, M8 and M9 power | met; 651 mm of wire on M2 to M7, 722,508 vias | release 1.0, `832fbd6` |
+| DRC | no marker | pass, 0 markers | release 1.0, `832fbd6` |
+| Routing rules | no marker | pass, 0 (detailed route 59 min at 14 threads; the ECO's route 27 min; 0 violations; r13: 1 h 8 min at 12 threads and 29 min) | release 1.0, `832fbd6` |
+| LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | release 1.0, `832fbd6` |
+| Power | reported at TT | 43.00 mW over the frames (20.05 mW the macros' stated figures) | release 1.0, `832fbd6` |
+| Static IR drop | <= 2% per rail | 0.93% (6.53 mV) | release 1.0, `832fbd6` |
+| Idle power | <= 15% of full load | 4.51% (standard cells 1.023 mW in the idle stretch, 641,250 to 647,250 ns, against 22.66 mW over back-to-back frames, 581,845 to 640,776 ns; routed netlist with its SPEF, TT; r9: 4.10%) | `make idle-ratio`, release 1.0 |
+| SLVT share | <= 32% of cells | 7.7% (5,188 of 66,968) | `make slvt-share`, release 1.0 |
+| Gated flops | >= 95% | 99.83% (6,602 of 6,613) | `make gate-coverage`, release 1.0 |
+| Slice placement | each scripted register within 2 um after routing | 1,536 registers, largest distance 0.000 um, none missing | `make slice-check`, release 1.0 |
+| Array logic inside its region | measured | 86.4% of the cells (20,817 of 24,088), 88.6% of their area, in the region that the slice script chose | `make slice-share`, release 1.0 (`runs/slices.rst`) |
+| Scan shift | every chain shifts | 8 chains pass on the final netlist | `make scan-shift`, release 1.0 |
+| Four-state reset | no control output unknown | pass | `make xcheck`, release 1.0 (RTL of `d67d459`) |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | release 1.0, `832fbd6` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | release 1.0, `832fbd6` |
+| Gate-level bench | synthesised and final netlists | pass on both, all runs | release 1.0, `832fbd6` |
+| Netlist equivalence | final = synthesised, final = RTL | pass | release 1.0, `832fbd6` |
+| Constraints | sdc, constrained, exceptions | pass | release 1.0, `832fbd6` |
+| Hand-off views | rebuilt views equal the committed ones | pass (committed LEF and Liberty are r13's, equal to the release's) | release 1.0, `832fbd6` |
+| Hand-off timing models | agree with flat timing port by port within 5 ps (`make liberty-check`) | pass: worst gap 2.35 ps at SS, 1.60 ps at FF (r1: 8.3 ps at `res_tdata[31]`) | `make liberty-check`, release 1.0 |
+| Cell count | planned 100,000 (lock) | 62,486 synthesised, 66,968 placed | release 1.0, `832fbd6` |
 
 ## Hand-off
 
@@ -140,7 +142,8 @@ in `doc/integration.rst`.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/verification.rst`: the reference model, test cases and testbench runs.
 - `runs/`: the table of runs and a record of each run that decided something;
-  `runs/signoff.rst` holds the whole sign-off runs, newest (r13) first.
+  `runs/signoff.rst` holds the whole sign-off runs, newest first;
+  `runs/release.rst` the release run.
 
 ## Tools
 
