@@ -163,9 +163,9 @@ lock,design,bench,mutants,coverage`. CI (`.ci/run`) adds the flow through
 global placement with its checks, the floorplan and scan target check, and
 `signoff run --early` on the placed database. The flow through placement (8
 threads) runs beside the function checks (4 threads), so a CI run should
-take about as long as synthesis and placement of the full design. The CI
-run of the last landing, on a clean checkout, took 30 min 27 s (commit
-`5787408`), still over the 20-minute aim.
+take about as long as synthesis and placement of the full design. `.ci/run` on a
+clean clone of `dcad5dc` with an empty home took 33 min 10 s (4 passed, 0
+failed), still over the 20-minute aim.
 
 ## Build
 
