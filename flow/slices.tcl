@@ -30,39 +30,21 @@ if { $columns == 0 } {
 
 # ARRAY AREA
 # Flat synthesis leaves the logic unnamed, so the array's own logic is the
-# input cone of its registers, back to the first flop, port or macro.
-set array_area 0.0
-set seen [dict create]
-set pending {}
+# input cone of its registers, back to the first flop, port or macro
+# (flow/input_cone.tcl).
+source [file join [file dirname [file normalize [info script]]] input_cone.tcl]
+set array_registers {}
 dict for {column slices} $registers {
   dict for {register bits} $slices {
     dict for {bit inst} $bits {
-      lappend pending $inst
+      lappend array_registers $inst
     }
   }
 }
-while { [llength $pending] } {
-  set inst [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if { [dict exists $seen $inst] } {
-    continue
-  }
-  dict set seen $inst 1
+set array_area 0.0
+foreach inst [input_cone $array_registers] {
   set master [$inst getMaster]
   set array_area [expr { $array_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    set source [$driver getInst]
-    if { ![[$source getMaster] isSequential] && ![[$source getMaster] isBlock] } {
-      lappend pending $source
-    }
-  }
 }
 
 # ARRAY REGION

@@ -5,8 +5,9 @@
 #
 # The region is the one that flow/slices.tcl chose and logged at placement
 # ("Slices: ... array region H um tall from y Y0", over x X0 to X1). The
-# array's own logic is found as the slice script finds it: the input cone of
-# the slice registers back to the first flop, port or macro, now including
+# array's own logic is found as the slice script finds it, by the same
+# procedure (flow/input_cone.tcl): the input cone of the slice registers
+# back to the first flop, port or macro, now including
 # the buffers and resized cells that the flow added in it. A cell counts as
 # inside when its centre lies in the region.
 #
@@ -68,29 +69,8 @@ if { [llength $registers] == 0 } {
 }
 
 # INPUT CONE
-set seen [dict create]
-set pending $registers
-while { [llength $pending] } {
-  set inst [lindex $pending end]
-  set pending [lrange $pending 0 end-1]
-  if { [dict exists $seen $inst] } {
-    continue
-  }
-  dict set seen $inst 1
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    set source [$driver getInst]
-    if { ![[$source getMaster] isSequential] && ![[$source getMaster] isBlock] } {
-      lappend pending $source
-    }
-  }
-}
+source [file join [file dirname [file normalize [info script]]] .. flow input_cone.tcl]
+set cone [input_cone $registers]
 
 # SHARE
 set total 0
@@ -98,7 +78,7 @@ set total_area 0.0
 set inside 0
 set inside_area 0.0
 set boxes [open $::env(SLICE_BOXES) w]
-foreach inst [dict keys $seen] {
+foreach inst $cone {
   set box [$inst getBBox]
   set x0 [ord::dbu_to_microns [$box xMin]]
   set y0 [ord::dbu_to_microns [$box yMin]]
