@@ -323,6 +323,22 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - 54,075 synthesised cells (release 1.0: 62,496); 854,402 um of initial global wire
      - 57,931 placed
+   * - powere (release 1.1 work): powerd with x4 leaf buffers in the tree (tree E); global route at 8 threads, detailed route and the rest at 14
+     - routed and through the ECO and finishing steps; sign-off run in runs/power.rst
+     - -4.96 at global route, +10.1 routed, +10.1 after the ECO (SS)
+     - 0.0
+     - +2.7 routed, +3.7 after the ECO (FF)
+     - 0
+     - detailed route 1 h 11 min at 14 threads, 0 violations; no swap needed after routing; 2,623 cells back to LVT in the ECO
+     - 
+   * - gating32 (release 1.1 work): gating with gates for 32 flops and up, tree E (7 threads to placement, 4 at the tree stage)
+     - tree stage failed: the legalizer could not place 12 of 2,929 hold buffers (DPL-0036)
+     - -113.7 at placement (ideal clocks)
+     - 
+     - -105.2 at the tree stage before repair
+     - 
+     - 55,093 synthesised cells, 45 clock gates
+     - 59,102 placed
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

@@ -282,11 +282,31 @@ other, not with the routed table above.
      - 806
      - 63,849
      - 4.47
+   * - E: D, x4 leaf buffers
+     - 973
+     - 712
+     - 63,718
+     - 3.51
+   * - F: D, x6 leaf buffers
+     - 1,167
+     - 610
+     - 63,823
+     - 3.64
 
-Setup after the tree stage's repair was met in all five. The scan order
+Setup after the tree stage's repair was met in all but F (-11.5 ps at
+``u_core.u_gru.next_hidden_q[2][*]``, 26 endpoints). The scan order
 took 745 hold buffers out (A against release 1.0's) for no power, as the
 table above expected; smaller tree buffers and no dummy loads together take
 1.14 mW off the clock group on this estimate (D), and D goes on to routing.
+
+E and F were run later (2026-12-27, second session), after variant powerd's
+routed database showed where its clock network's power went: its 650 leaf
+buffers were all x8 (the tree builder's own choice of sink buffer) and
+spent 1.55 mW of internal power and 1.39 mW switching their nets, for
+clusters of about ten flops. E and F name the leaf buffer
+(``-sink_clustering_buffer``); E's x4 leaves take another 0.96 mW off the
+clock group against D, F's x6 leaves 0.83 mW. E goes on to routing as
+variant powere.
 
 Leakage recovery in the ECO stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,6 +445,124 @@ script had changed since in ways that do not touch this variant).
   the ECO's extraction (+14.1 ps); the sign-off figures of the variant are
   in its report under ``build/signoff/powerd``.
 
+Variant powere: tree E, routed and signed off in part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/variant_powere.mk``: variant powerd with x4 leaf buffers (tree E),
+on release 1.0's placement (taken from variant powerd, whose synthesis,
+floorplan and placement hashes the variant shares); run 2026-12-27, second
+session. ``make route FLOW_VARIANT=powere NUM_CORES=8`` ran the tree stage
+and the global route; the detailed route was stopped a few minutes in and
+started again at 14 threads with the flow's own targets (``do-5_2_route
+do-5_3_fillcell do-5_route``), and ``make signoff FLOW_VARIANT=powere
+NUM_CORES=14`` ran the ECO, the finishing steps, the views, the sign-off
+command and the own checks.
+
+- Tree stage: 8 min; setup +0.05 ps after repair, 973 hold buffers.
+- Global route: 38 min 42 s at 8 threads; -4.96 ps on the estimate after
+  repair at ``u_core.u_requant.partial_high_q`` (powerd: -13.8 ps), 153
+  hold buffers; the useful skew delayed the clone of the GRU's gate by
+  three buffers, as in powerd.
+- Detailed route: 1 h 10 min 50 s at 14 threads, 21,834 violations in the
+  first pass to 0.
+- ECO: the routed database read +10.1 ps setup (SS) and +2.7 ps hold (FF),
+  so no swap and no buffered step were needed; the recovery took 2,623 of
+  4,590 candidates back to LVT (1,967 returned) and ended at +10.1 /
+  +3.7 ps.
+- Sign-off (``runs/signoff_powere.txt``): 27 passed; failed ``clocks``,
+  ``rebuilt`` and ``record``. ``clocks``: port skew 95.5 ps at SS (limit
+  50), 73.4 ps at TT and 60.5 ps at FF, one register of 341:
+  ``u_core.u_gru.act_wdata[47]``, the first flop of scan chain 6 (a port
+  register through ``scan_in[6]``), 377.6 ps against the port registers'
+  mean of 282.2 ps. The scan order puts each chain's latest flop first, and
+  that flop sat behind the GRU gate's clone that the useful skew then
+  delayed by three buffers (75 ps). ``rebuilt``: the committed views are
+  release 1.0's. ``record``: power 40.683 mW and cell area 8,469.3 um2
+  against release 1.0's recorded 42.996 mW and 8,754.7 um2. Figures: setup
+  +10.1 ps SS (``u_core.u_seq.weight_select[0]`` to
+  ``u_core.u_requant.scale_q[0][30]``), +169.4 ps TT, +231.2 ps FF; hold
+  +3.7 ps FF (``u_unpack.map_wdata[116]`` to ``u_map1.u_sram``); 647.7 mm
+  of wire.
+- Own checks (same run): idle ratio 3.75% (0.763 mW idle against
+  20.366 mW over the frames), SLVT 3.1% (1,992 of 65,261 cells), gated
+  flops 99.83%, slice registers 0.000 um, scan shift and xcheck pass, the
+  floorplan checks pass.
+- ``make power-breakdown``: standard cells 20.366 mW, 10.1% under release
+  1.0's 22.663 mW (the target is at most 20.397 mW, 10% under 22.663; the
+  issue's rounded 20.39 mW is also met), 65,261 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 (mW)
+     - powerd (mW)
+     - powere (mW)
+   * - Clock network
+     - 5.642 (723 cells)
+     - 4.542 (832 cells)
+     - 3.534 (739 cells)
+   * - Flop clock pins
+     - 4.579
+     - 4.580
+     - 4.578
+   * - Flops, rest
+     - 1.909
+     - 1.914
+     - 1.911
+   * - Combinational logic
+     - 7.330
+     - 7.243
+     - 7.241
+   * - Hold buffers
+     - 0.043 (2,310)
+     - 0.019 (1,253)
+     - 0.027 (1,126)
+   * - Repeaters
+     - 3.016 (6,077)
+     - 3.025 (5,887)
+     - 2.973 (5,540)
+   * - Leakage
+     - 0.145
+     - 0.107
+     - 0.103
+   * - Standard cells
+     - 22.663
+     - 21.431
+     - 20.366
+
+  The target is met with 0.03 mW to spare, which is within what a second
+  route of the same design may move. The register-read path of release
+  1.0's worst setup (``u_regs.stage_addr_q[14]`` to
+  ``u_regs.access_rdata[16]``, +10.7 ps) is not powere's worst: the same
+  kind of path (``stage_addr_q[13]`` to ``access_rdata[16]``) reads
+  +11.5 ps, and the worst is now a requantizer path, +10.1 ps.
+
+Scan heads at global route (for the port skew)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scan_order.tcl`` (``scan_heads_near_mean``), called from
+``flow/pre_grt.tcl`` after the useful skew where ``SCAN_HEAD_SKEW`` is set
+(variant powerg: powere with ``SCAN_HEAD_SKEW = 20``): a chain whose first
+flop lies more than 20 ps from the mean clock arrival of its clock's other
+port registers begins on the member nearest that mean instead, and the
+hold buffers left without loads are removed through the resizer.
+
+- On powere's tree-stage database with the placement estimate (a session
+  of its own, 2026-12-27): port registers' mean 311.2 ps (``clk``) and
+  182.1 ps (``pclk``); six of the eight chains began 20.4 to 35.6 ps late
+  (chain 6 on ``act_wdata[47]``, +20.4 ps before the skew), and each now
+  begins within 3.8 ps of the mean (chain 3's head, +19.7 ps, stays);
+  the tails, which the step leaves, lie between 37.9 ps early and 0.9 ps
+  late.
+- A first global route with the step (2026-12-27, its first version, which
+  measured from each chain's own mean and removed the buffers straight
+  from the database) stopped in the timing repair that follows with
+  EST-0104 (inconsistent parasitics state); chain 6's own mean was
+  347.3 ps, 65 ps after the port registers', so that version would not
+  have met the limit either. The version above was in its global route at
+  the end of the session; its result is recorded below.
+
 Variant gating: clock gates by enable, stopped at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -463,7 +601,62 @@ enable), tree D, the scan order and the ECO changes; run 2026-12-27.
   through the same chain: the port, nine delay buffers at the root
   (about 230 ps), a leaf, the registers' unit gate, the tree below it, a
   new ICGx1, and two more BUFx24 levels, about 620 ps in all; each new
-  ICGx1 drives a BUFx24 input. What turned +37 ps on that estimate into
-  -1,592 ps on the global route's was not found before the session ended;
-  the clock nets below the new ICGx1 gates, driven by the weakest gate
-  into the largest buffer, are the first suspects.
+  ICGx1 drives a BUFx24 input.
+- Cause of the global route's miss (found 2026-12-27, second session):
+  the clock nets are not it. ``global_route`` alone on the tree stage's
+  database (the flow's layer adjustments and clock layers, 4 threads,
+  27 min 36 s), then ``estimate_parasitics -global_routing``: the path
+  to ``access_rdata[25]`` now reads -14.0 ps with its capture clock
+  within 1 ps of the placement estimate's arrival, and the worst path
+  (-1,816.7 ps, ``u_wmem0.u_sram/rd_out[119]`` to
+  ``u_regs.access_rdata[23]``) spends 2,107.5 ps on one SRAM output
+  net of 126.2 fF. Its guides leave the pin (x = 110.6 um) southward,
+  run west along the die's bottom edge on M2 to x = 0.6 um, north along
+  its west edge on M3, and round to the loads at x = 251.4 um: a few
+  hundred micrometres of M2 and M3 for a net whose pins lie about 145 um
+  apart. ``rd_out[26]`` takes the same detour. Such nets are not new:
+  the placement has 810 SRAM output nets longer than 90 um (powerd's:
+  755), and powerd's global route took ``rd_out[119]`` to its load at
+  x = 253.9 um straight over the SRAMs. But this variant's global route
+  needed 27 extra passes to clear overflow (powerd: 12) and filled M2,
+  M3 and M5 to 46.8%, 52.9% and 37.7% (powerd: 42.4%, 43.8% and 27.1%),
+  and the passes cleared it partly by sending SRAM nets round the die.
+  The repair at global route holds SRAM nets as they are (their slews
+  passed), so nothing shortens them. A second ``global_route`` with
+  ``-critical_nets_percentage 10`` (critical nets keep their routes while
+  the passes clear overflow) was stopped after about 70 minutes, still in
+  its passes, to free the cores for variant powere's detailed route; it
+  was not judged.
+- Standard-cell power at the tree stage: the busy window simulated on the
+  variant's own tree-stage netlist (``make`` target
+  ``build/own/gating_cts/power/busy.saif`` with that database), then
+  ``scripts/power_breakdown.tcl`` with the placement estimate: 18.325 mW
+  against 20.565 mW for tree D on release 1.0's netlist with the same
+  script and estimate. The flops' clock pins fall from 4.580 to 2.152 mW
+  (requantizer 0.903 to 0.164, fetch and sequencer 1.620 to 0.477), the
+  clock network rises from 4.468 to 4.760 mW (each gate's own tree below
+  a x24 root), and the hold buffers grow from 1,010 to 3,768, 918 of
+  those on scan inputs between flops of different gates.
+
+Variant gating32: fewer clock gates, stopped at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/variant_gating32.mk``: as variant gating, with a gate only for sets
+of at least 32 flops and x4 leaf buffers (tree E); run 2026-12-27, second
+session. Of gating's 144 gates, the 76 under 16 flops covered 724 of the
+5,422 gated flops, and the 45 gates of 32 and more cover 4,278.
+
+- Synthesis: 45 gates; 55,093 cells, 23,656.4 um2 of chip area with the
+  SRAMs.
+- Placement: 59,102 cells and 7,542.2 um2 of standard cells; worst setup
+  with ideal clocks -113.7 ps.
+- Tree stage: hold before repair -105.2 ps at ``u_act1.u_sram/wd_in[39]``
+  with 1,587 endpoints failing (gating: -81.0 ps, 2,199); the repair put
+  in 2,929 hold buffers, and the legalizer then failed to place 12 of them
+  (DPL-0036), which ended the stage. Not run further.
+
+Neither gating variant reached a routed database. The lever is the largest
+in the table (about 2.2 mW at the tree stage), but its gated trees move
+clock arrivals within the units enough to multiply the hold buffers, and
+its placement crowds global routing; both need work of their own before a
+full run.

@@ -97,16 +97,35 @@ off. Records: `runs/power.rst`.
   8,608.7 um2 (8,754.7), hold +2.09 ps; 28 sign-off checks pass, `rebuilt`
   (no views built for a variant) and `record` (figures not 1.0's) fail. Short of the 10%
   target (at most 20.39 mW) by about 1.04 mW (`runs/power.rst`).
-- Variant `gating` (clock gates by enable at synthesis, the largest lever
-  in the table: -8,421 synthesised cells and -8.6% of placed cell area):
-  passes the bench on its synthesised netlist, but its global route did
-  not converge (-289 ps at `u_regs.access_rdata[16]`, 790 endpoints) and
-  was stopped; the clock arrival of the gated register file is the open
-  question.
+- Variant `powere` (powerd with x4 leaf buffers in the tree, which took
+  the clock group from 4.47 to 3.51 mW at the tree stage): routed and
+  through the ECO on release 1.0's placement, no swap needed after the
+  route, +10.1 ps setup at SS and +3.7 ps hold at FF. Standard cells
+  **20.366 mW over the frames (-10.1% against 22.663; target at most
+  20.39)**, clock network 3.534 mW, 65,261 cells (-1,707), SLVT 3.1%, idle
+  ratio 3.75%; sign-off power 40.683 mW (43.00 in 1.0), cell area
+  8,469.3 um2 (8,754.7). Sign-off: 27 checks pass; `clocks` fails on one
+  port register (the first flop of scan chain 6, 95.5 ps from the port
+  registers' mean at SS, limit 50: the scan order puts a chain's latest
+  flop first and the useful skew then delayed its gate), `rebuilt` and
+  `record` fail as the committed views and record are release 1.0's
+  (`runs/signoff_powere.txt`, `runs/power.rst`). The target is met by
+  0.03 mW only.
+- Variant `powerg` (powere with the scan heads moved at global route,
+  `SCAN_HEAD_SKEW = 20`, `flow/scan_order.tcl`): the fix for that port
+  skew, tried on powere's tree-stage database; not yet routed.
+- Variants `gating` and `gating32` (clock gates by enable at synthesis,
+  the largest lever: 18.33 mW at the tree stage against 20.57 for tree D,
+  same script and estimate): `gating`'s global route sent SRAM output nets
+  round the die to clear overflow (-1.8 ns on one 126 fF net) and was
+  stopped; `gating32` (gates for 32 flops and up) needed 2,929 hold buffers
+  at the tree stage and its legalizer failed. Neither is routed.
 - Carried from the review of 1.0: the unused `net_signatures` proc is out
-  of `flow/eco.tcl`; `scripts/slice_share.tcl` still repeats the cone walk
-  of `flow/slices.tcl` (a placement input, so changing it now would rebuild
-  every variant's placement; due with the release run).
+  of `flow/eco.tcl`, and `flow/slices.tcl` and `scripts/slice_share.tcl`
+  now share one cone walk (`flow/input_cone.tcl`; slice sites, share and
+  boxes identical to release 1.0's).
+- Next: make powerg the default flow and build release 1.1 from a clean
+  checkout (`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`).
 
 ## RTL freeze
 
