@@ -469,6 +469,8 @@ command and the own checks.
   so no swap and no buffered step were needed; the recovery took 2,623 of
   4,590 candidates back to LVT (1,967 returned) and ended at +10.1 /
   +3.7 ps.
+- Layout: ``runs/powere_final.png`` (``make image FLOW_VARIANT=powere
+  IMAGE_STAGE=6_final``).
 - Sign-off (``runs/signoff_powere.txt``): 27 passed; failed ``clocks``,
   ``rebuilt`` and ``record``. ``clocks``: port skew 95.5 ps at SS (limit
   50), 73.4 ps at TT and 60.5 ps at FF, one register of 341:
@@ -538,30 +540,42 @@ command and the own checks.
   kind of path (``stage_addr_q[13]`` to ``access_rdata[16]``) reads
   +11.5 ps, and the worst is now a requantizer path, +10.1 ps.
 
-Scan heads at global route (for the port skew)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan heads at global route (for the port skew), not shipped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/scan_order.tcl`` (``scan_heads_near_mean``), called from
-``flow/pre_grt.tcl`` after the useful skew where ``SCAN_HEAD_SKEW`` is set
-(variant powerg: powere with ``SCAN_HEAD_SKEW = 20``): a chain whose first
-flop lies more than 20 ps from the mean clock arrival of its clock's other
-port registers begins on the member nearest that mean instead, and the
-hold buffers left without loads are removed through the resizer.
+Tried for powere's ``clocks`` miss (2026-12-27, second session): a step in
+the global route, after the useful skew, by which a chain whose first flop
+lies more than 20 ps from the mean clock arrival of its clock's other port
+registers begins on the member nearest that mean instead (the moved flops'
+scan inputs joined again in the database, the chain's input buffer moved
+beside its new head, the global route updated incrementally, and the
+timing repair left to repair the new hops' hold). Each trial ran the
+stage's global route at 8 threads on powere's tree-stage database.
 
-- On powere's tree-stage database with the placement estimate (a session
-  of its own, 2026-12-27): port registers' mean 311.2 ps (``clk``) and
-  182.1 ps (``pclk``); six of the eight chains began 20.4 to 35.6 ps late
-  (chain 6 on ``act_wdata[47]``, +20.4 ps before the skew), and each now
-  begins within 3.8 ps of the mean (chain 3's head, +19.7 ps, stays);
-  the tails, which the step leaves, lie between 37.9 ps early and 0.9 ps
-  late.
-- A first global route with the step (2026-12-27, its first version, which
-  measured from each chain's own mean and removed the buffers straight
-  from the database) stopped in the timing repair that follows with
-  EST-0104 (inconsistent parasitics state); chain 6's own mean was
-  347.3 ps, 65 ps after the port registers', so that version would not
-  have met the limit either. The version above was in its global route at
-  the end of the session; its result is recorded below.
+- On that database with the placement estimate, in a session of its own:
+  port registers' mean 311.2 ps (``clk``) and 182.1 ps (``pclk``); six of
+  the eight chains began 20.4 to 35.6 ps late (chain 6 on
+  ``act_wdata[47]``, +20.4 ps before the skew), and each then began within
+  3.8 ps of the mean (chain 3's head, +19.7 ps, stayed); the tails, which
+  the step leaves, lay between 37.9 ps early and 0.9 ps late.
+- Trial 1 measured from each chain's own mean and removed the hold buffers
+  left without loads straight from the database: 4 chains moved, then the
+  timing repair stopped at once with EST-0104 (inconsistent parasitics
+  state). Chain 6's own mean was 347.3 ps, 65 ps after the port
+  registers', so that measure would not have met the limit either.
+- Trial 2 measured from the port registers' mean (317.6 ps on the global
+  route's estimate; chain 6's head +94.4 ps after the skew) and removed
+  the unloaded buffers through the resizer (``remove_buffers``): the
+  removal itself stopped with EST-0104.
+- Trial 3 left those buffers in place: the same 4 chains moved, and the
+  timing repair stopped with EST-0104 again, so the database edits to the
+  scan inputs under the global route's parasitics are the cause.
+
+The step is not in the committed flow. The next attempt chooses the heads at
+the tree stage, where the scan order already joins scan inputs again in the
+database before the placement estimate is made afresh: among flops near the
+port registers' mean and behind gates whose flops' incoming paths keep the
+slack that spares them the useful skew.
 
 Variant gating: clock gates by enable, stopped at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -111,9 +111,12 @@ off. Records: `runs/power.rst`.
   `record` fail as the committed views and record are release 1.0's
   (`runs/signoff_powere.txt`, `runs/power.rst`). The target is met by
   0.03 mW only.
-- Variant `powerg` (powere with the scan heads moved at global route,
-  `SCAN_HEAD_SKEW = 20`, `flow/scan_order.tcl`): the fix for that port
-  skew, tried on powere's tree-stage database; not yet routed.
+- The port-skew miss is open. A step that moves the chain heads at global
+  route, after the useful skew, was tried three times on powere's
+  tree-stage database and each time left the timer's global-route
+  parasitics inconsistent (EST-0104) for the repair that follows; it is
+  not in the flow. The next attempt chooses the heads at the tree stage
+  (`runs/power.rst`).
 - Variants `gating` and `gating32` (clock gates by enable at synthesis,
   the largest lever: 18.33 mW at the tree stage against 20.57 for tree D,
   same script and estimate): `gating`'s global route sent SRAM output nets
@@ -124,8 +127,9 @@ off. Records: `runs/power.rst`.
   of `flow/eco.tcl`, and `flow/slices.tcl` and `scripts/slice_share.tcl`
   now share one cone walk (`flow/input_cone.tcl`; slice sites, share and
   boxes identical to release 1.0's).
-- Next: make powerg the default flow and build release 1.1 from a clean
-  checkout (`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`).
+- Next: close the port skew in a variant, make it the default flow and
+  build release 1.1 from a clean checkout (`make signoff NUM_CORES=14
+  SIGNOFF_ARGS=--record`).
 
 ## RTL freeze
 
