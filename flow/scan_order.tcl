@@ -118,16 +118,21 @@ proc scan_order_chains { block } {
   return $chains
 }
 
-proc scan_order_members { members window first_stage } {
+# The walk below starts after head where one is given, and tail, where
+# given, ends the chain in place of the end rule.
+proc scan_order_members { members window first_stage { head "" } { tail "" } } {
   set arrival [dict create]
   foreach inst $members {
-    dict set arrival $inst [scan_clock_arrival $inst]
+    if { $inst ne $head && $inst ne $tail } {
+      dict set arrival $inst [scan_clock_arrival $inst]
+    }
   }
+  set members [dict keys $arrival]
   set left [lsort -command [list apply {{arrival a b} {
     expr { [dict get $arrival $a] < [dict get $arrival $b] ? 1 : ([dict get $arrival $a] > [dict get $arrival $b] ? -1 : 0) }
   }} $arrival] $members]
   set ordered {}
-  set current ""
+  set current $head
   while { [llength $left] } {
     set latest [dict get $arrival [lindex $left 0]]
     set best 0
@@ -149,6 +154,12 @@ proc scan_order_members { members window first_stage } {
     lappend ordered $current
     set left [lreplace $left $best $best]
   }
+  if { $head ne "" || $tail ne "" } {
+    if { $tail eq "" || $head eq "" } {
+      error "scan order: a chain's head and tail are chosen together"
+    }
+    return [concat [list $head] $ordered [list $tail]]
+  }
   # No chain ends on a synchroniser's first stage
   for { set last [expr { [llength $ordered] - 1 }] } { $last >= 0 } { incr last -1 } {
     if { ![dict exists $first_stage [lindex $ordered $last]] } {
@@ -159,6 +170,97 @@ proc scan_order_members { members window first_stage } {
     error "scan order: a chain holds only synchroniser first stages"
   }
   return [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+}
+
+# SCAN ENDS ON PORT REGISTERS
+# A chain's first flop takes its scan input from a port and its last drives
+# one, so in function the sign-off clock check counts both among the port
+# registers, whose arrivals must lie within 50 ps of their mean. Walked from
+# its latest flop, each chain began on it: variant powere's chain 6 began on
+# u_core.u_gru.act_wdata[47], 20.5 ps after the mean of the port registers
+# at the tree stage (placement estimate, slow corner), behind the clone of
+# the GRU's gate that the useful skew at global route then delayed by three
+# buffers, and sign-off read it 95.5 ps after the mean at SS. Where
+# SCAN_ENDS_AT_PORTS is 1, a chain that holds functional port registers
+# (joined to a data port by logic; scan, reset and clock ports left out)
+# begins on the latest of them and ends on the earliest, so that its ends
+# add no register to those the check counts; a chain without one begins and
+# ends on the members nearest its clock's port-register mean. No chain ends
+# on a synchroniser's first stage. The hops next to the chosen ends may go
+# from an early flop to a later one, and the timing repair that follows
+# gives them their hold buffers.
+proc scan_port_registers { } {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if { ![regexp {^scan_} [get_name $port]] && [get_name $port] ni $::env(RESET_PORTS) } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![regexp {^scan_} [get_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to $outputs -startpoints_only -flat]] {
+    if { [$pin is_leaf] } {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { [string match SDFH* [[$inst getMaster] getName]] } {
+        dict set registers $inst 1
+      }
+    }
+  }
+  return $registers
+}
+
+# Returns { head tail } for one chain
+proc scan_chain_ends { members registers mean first_stage } {
+  set ours {}
+  foreach inst $members {
+    if { [dict exists $registers $inst] } {
+      lappend ours [list $inst [scan_clock_arrival $inst]]
+    }
+  }
+  if { [llength $ours] } {
+    set ours [lsort -real -decreasing -index 1 $ours]
+    set head [lindex $ours 0 0]
+    set tail ""
+    for { set k [expr { [llength $ours] - 1 }] } { $k > 0 } { incr k -1 } {
+      if { ![dict exists $first_stage [lindex $ours $k 0]] } {
+        set tail [lindex $ours $k 0]
+        break
+      }
+    }
+  } else {
+    set head ""
+    set tail ""
+  }
+  # The rest by distance from the mean
+  set near {}
+  foreach inst $members {
+    if { $inst ne $head } {
+      lappend near [list $inst [expr { abs([scan_clock_arrival $inst] - $mean) }]]
+    }
+  }
+  set near [lsort -real -index 1 $near]
+  if { $head eq "" } {
+    set head [lindex $near 0 0]
+    set near [lrange $near 1 end]
+  }
+  if { $tail eq "" } {
+    foreach item $near {
+      if { ![dict exists $first_stage [lindex $item 0]] } {
+        set tail [lindex $item 0]
+        break
+      }
+    }
+  }
+  if { $head eq "" || $tail eq "" } {
+    error "scan order: a chain of [llength $members] flops has no head or no tail to begin or end on"
+  }
+  return [list $head $tail]
 }
 
 proc scan_output_net { inst } {
@@ -199,10 +301,40 @@ proc scan_order { } {
   }
   set old_length [scan_net_length [lsort -unique $old_nets]]
 
+  set at_ports [expr { [info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS) }]
+  if { $at_ports } {
+    set registers [scan_port_registers]
+    set sums [dict create]
+    foreach inst [dict keys $registers] {
+      dict lappend sums [trace_root [$inst findITerm CLK]] [scan_clock_arrival $inst]
+    }
+    set means [dict create]
+    dict for {clock arrivals} $sums {
+      dict set means $clock [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+      puts [format "Scan ends: %d functional port registers on %s, mean arrival %.1f ps" \
+        [llength $arrivals] $clock [dict get $means $clock]]
+    }
+  }
+
   set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
   set new_nets {}
   dict for {chain members} $chains {
-    set ordered [scan_order_members $members $window $first_stage]
+    if { $at_ports } {
+      set clock [trace_root [[lindex $members 0] findITerm CLK]]
+      if { ![dict exists $means $clock] } {
+        error "scan order: no functional port register on $clock, the clock of chain $chain"
+      }
+      set mean [dict get $means $clock]
+      lassign [scan_chain_ends $members $registers $mean $first_stage] head tail
+      set ordered [scan_order_members $members $window $first_stage $head $tail]
+      puts [format "Scan ends: chain %d begins on %s (%s, %+.1f ps from the mean) and ends on %s (%s, %+.1f ps)" \
+        $chain [$head getName] [expr { [dict exists $registers $head] ? "port register" : "nearest the mean" }] \
+        [expr { [scan_clock_arrival $head] - $mean }] [$tail getName] \
+        [expr { [dict exists $registers $tail] ? "port register" : "nearest the mean" }] \
+        [expr { [scan_clock_arrival $tail] - $mean }]]
+    } else {
+      set ordered [scan_order_members $members $window $first_stage]
+    }
     if { [llength $ordered] != [llength $members] } {
       error "scan order: chain $chain lost flops"
     }
