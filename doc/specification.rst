@@ -274,8 +274,18 @@ access it.
 
 The ICG test enable is ``scan_en``, so every gate is transparent during shift.
 
-The tree is built by the flow's tree builder and then balanced by
-``flow/post_cts.tcl``. The free flops arrive at the mean of the gated flops,
+The tree is built by the flow's tree builder from x4 to x12 buffers below
+an x24 root, with x4 leaf buffers and no dummy loads, and then balanced by
+``flow/post_cts.tcl``. Once it stands, the scan chains are put in order of
+clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
+none ending on a synchroniser's first stage), so that a shift path mostly
+joins two flops of one leaf. A chain's first flop is a port register
+through its scan input and its last through its scan output, so each chain
+begins on the latest and ends on the earliest of the functional port
+registers it holds (those joined to a data port by logic), or, holding
+none, on the members nearest the mean clock arrival of its clock's port
+registers; its ends then add no late register to those whose arrivals must
+lie within 50 ps of their mean. The free flops arrive at the mean of the gated flops,
 and each SRAM's clock pin 20 ps ahead of that mean, because the SRAM inputs
 need 50 ps of hold and the read paths are the longer ones. Each SRAM gate is
 an x5 cell, since an x2 takes 80 to 90 ps to drive the macro's 25 fF clock
@@ -295,7 +305,13 @@ repairs it with buffers and new sizes on the same extraction (slew and
 capacitance with a 10% margin, setup to +10 ps, hold to +2 ps where it
 misses), only the new and resized cells are legalized, the nets whose pins
 changed are routed globally again, the block is routed in detail again, and
-the swaps run once more on a new extraction. Global routing splits nets longer than 90 um that a
+the swaps run once more on a new extraction. Hold counts as a miss below
++2 ps there, and the buffered step repairs it to +5 ps on its estimate, so
+that hold after the last route keeps a margin of its own beyond the 8 ps
+uncertainty. In that last swap step, SLVT cells whose paths keep 15 ps of
+setup slack go back to LVT, 2,000 at a time with the extraction read again
+after each chunk; a swapped cell whose path then falls under the margin
+takes its SLVT flavour again. Global routing splits nets longer than 90 um that a
 standard cell drives and repairs slew and capacitance again after each
 legalization until no miss is left (at most three rounds), and again after
 timing repair where a miss is left; each output port's buffer stands next

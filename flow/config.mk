@@ -74,6 +74,21 @@ export HOLD_SLACK_MARGIN = 10
 # Read by every stage, but it changes only clock wires (ideal until the tree)
 # and the M8/M9 mesh, so it belongs to this stage's inputs.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+# Scan chains in order of falling clock arrival once the tree stands
+# (flow/scan_order.tcl), so that a shift path mostly joins two flops of one
+# leaf and needs no hold buffer (release 1.0's tree: 897 hold buffers on
+# scan inputs; release 1.1's: about 200).
+export SCAN_ORDER_AFTER_TREE = 1
+export SCAN_ORDER_WINDOW = 5
+# Each chain begins and ends on a functional port register where it holds
+# one, else on the members nearest the port registers' mean arrival, so that
+# its ends add no late register to those the sign-off clock check counts.
+export SCAN_ENDS_AT_PORTS = 1
+# Tree buffers from x4 to x12 below a x24 root, x4 leaf buffers and no dummy
+# loads. With no list the tree builder took x24 buffers throughout, x8
+# leaves for clusters of about ten flops and 288 dummy loads; release 1.0's
+# clock network spent 5.64 mW of 22.66 (runs/power.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
@@ -95,9 +110,17 @@ export SKEW_MAX_BUFFERS = 3
 
 # ECO
 export ECO_SETUP_MARGIN = 10
-# Hold is repaired with buffers only where a miss is left, and then only to
-# this margin: the extraction that follows decides.
-export ECO_HOLD_MARGIN = 2
+# Hold keeps a margin of its own after the last route: a hold slack under
+# ECO_HOLD_KEEP ps counts as a miss, and the buffered step repairs it to
+# ECO_HOLD_MARGIN on its estimate; the extraction that follows decides.
+export ECO_HOLD_KEEP = 2
+export ECO_HOLD_MARGIN = 5
+# SLVT cells with ECO_RECOVER_MARGIN ps of setup slack go back to LVT in the
+# last swap step (flow/eco.tcl), in chunks with the SPEF read again after
+# each; a swapped cell whose path then falls under the margin goes back.
+export ECO_RECOVER_VT = 1
+export ECO_RECOVER_MARGIN = 15
+export ECO_RECOVER_CHUNK = 2000
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUNDS = 3
