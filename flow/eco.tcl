@@ -310,7 +310,13 @@ proc recover_leakage { } {
       if { [llength $end] == 0 || [$end slack] >= 1e-12 * $hold_floor } {
         continue
       }
+      # A cell is named by its output pin on the path: an input port among
+      # the path's pins names every cell on its net (two on release 1.1's
+      # first run, which stopped there).
       foreach pin [[$end path] pins] {
+        if { [get_property $pin direction] ne "output" || [$pin is_top_level_port] } {
+          continue
+        }
         set cell [get_cells -of_objects $pin]
         if { [dict exists $::recovered [get_full_name $cell]] } {
           incr restored [vt_swap $cell SL]
