@@ -258,13 +258,64 @@ proc reload_parasitics { } {
   }
 }
 
+# The cells of the clock network, walked from each clock port through
+# buffers, inverters and clock gates to the sinks, as names without escapes.
+# The tree's own names do not cover it: release 1.1's second run took the
+# repair buffers that the placement and the global route had put on the
+# clock net of u_gru's SRAM gate (max_length14343, wire14341) back to LVT,
+# which clocked that SRAM later and left hold at -0.9 ps at its addr_in[0]
+# (FF) where the routed database had read +2.4 ps.
+proc clock_network_cells { } {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+        error "ECO: clock [get_name $clock] has no port net for [get_full_name $source]"
+      }
+      lappend nets [$bterm getNet]
+    }
+  }
+  while { [llength $nets] } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
+        set output [$inst findITerm Y]
+      } elseif { [string match ICG* $master] } {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      set name [string map {\\ {}} [$inst getName]]
+      if { [dict exists $cells $name] } {
+        continue
+      }
+      dict set cells $name 1
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $cells
+}
+
 proc recover_leakage { } {
   set margin $::env(ECO_RECOVER_MARGIN)
+  set clock_cells [clock_network_cells]
+  puts "ECO leakage recovery: [dict size $clock_cells] clock network cells left as they are"
   set candidates {}
   foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     if { ![string match *_ASAP7_75t_SL $master] || [regexp {^(ICG|DHL|DLL|FILLER|DECAP|TAPCELL)} $master]
-         || [regexp {^(clkbuf_|clkload|delaybuf_|skew)} [get_full_name $cell]] } {
+         || [regexp {^(clkbuf_|clkload|delaybuf_|skew)} [get_full_name $cell]]
+         || [dict exists $clock_cells [string map {\\ {}} [get_full_name $cell]]] } {
       continue
     }
     set slack [cell_setup_slack $cell]
