@@ -339,6 +339,38 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - 55,093 synthesised cells, 45 clock gates
      - 59,102 placed
+   * - powerg (release 1.1 work): powere with each scan chain's ends on port registers, at 8 threads
+     - stopped in the detailed route once the global route had been read (runs/power.rst)
+     - -5.6 at global route (SS)
+     - 
+     - 
+     - 
+     - 952 hold buffers at the tree stage; port registers within -14.8 to +35.7 ps of their mean at global route (powere: +99.5)
+     - 
+   * - 1.1 flow, run 1: clean checkout of 940fceb, make signoff at 14 threads
+     - ECO stopped (STA-2204 in the leakage recovery); runs/release.rst
+     - -5.6 at global route, -25.8 routed, +9.6 after the first swaps (SS)
+     - 
+     - -2.2 routed, +2.4 after the first swaps (FF)
+     - 
+     - the same tree and global route as powerg
+     - 
+   * - 1.1 flow, run 2: run 1's clone at 5f8180c, make signoff again (ECO on)
+     - SIGNOFF FAIL: slack (hold) and rebuilt; runs/release.rst
+     - +9.865 SS, +145.59 TT, +217.84 FF
+     - 0.0
+     - -0.947 FF (fails)
+     - 
+     - 40.741 mW; 65,482 cells, 8,522.5 um2; standard cells 20.408 mW over the frames
+     - 65,482
+   * - 1.1 flow, run 3: second clone at 7078643 with run 1's results up to the route, make signoff (ECO on)
+     - 28 passed, rebuilt failed on the old views and passed once they were renewed; runs/signoff_flow11_run3.txt
+     - +9.9 SS, +145.6 TT, +217.8 FF
+     - 0.0
+     - +2.4 FF
+     - 0
+     - 40.75 mW; 8,522.5 um2; SLVT 3.3%; port skew 33.1 ps
+     - 65,482
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

@@ -233,6 +233,88 @@ The three largest items that the flow or the synthesis can change:
    (1.29 mW): the placement's repair buffers on the long nets between the
    slices and the units that feed them.
 
+Release 1.1 flow (default from ``7078643``), run 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: the same script and window (``scripts/power_breakdown.tcl`` through
+the flow's ``run`` target, as ``make power-breakdown`` calls it, on the
+busy-window SAIF that run 2's ``make idle-ratio`` had just simulated on its
+routed netlist) on run 2's final database (``runs/release.rst``: the
+clean-checkout database of ``940fceb`` up to the detailed route, its ECO at
+``5f8180c``). Run 3, whose ECO leaves the whole clock network alone and
+which signs off, differs from run 2 only in the ECO's last step (2,904 against 2,908 swaps
+applied, the three repair buffers on clock nets kept SLVT); its own
+breakdown was not run (its idle ratio was still simulating at the end of
+the session).
+
+Standard cells 20.408 mW (``make idle-ratio`` in run 2: 20.4075 mW), 9.95%
+under release 1.0's 22.663 mW: **the 10% target (at most 20.39 mW) is
+missed by 0.02 mW**. 65,482 cells (release 1.0: 66,968).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 (mW)
+     - powere (mW)
+     - 1.1 flow, run 2 (mW)
+   * - Clock network
+     - 5.642 (723 cells)
+     - 3.534 (739 cells)
+     - 3.557 (739 cells)
+   * - Flop clock pins
+     - 4.579
+     - 4.578
+     - 4.579
+   * - Flops, rest
+     - 1.909
+     - 1.911
+     - 1.919
+   * - Combinational logic
+     - 7.330
+     - 7.241
+     - 7.234
+   * - Hold buffers
+     - 0.043 (2,310)
+     - 0.027 (1,126)
+     - 0.029 (1,101)
+   * - Repeaters
+     - 3.016 (6,077)
+     - 2.973 (5,540)
+     - 2.983 (5,787)
+   * - Leakage
+     - 0.145
+     - 0.103
+     - 0.107
+   * - Standard cells
+     - 22.663
+     - 20.366
+     - 20.408
+
+By unit, run 2 (mW; release 1.0 in brackets): array columns 11.162
+(11.764), requantizer 4.006 (4.431), GRU 0.159 (0.178), fetch and
+sequencer 3.422 (4.016), stream units 0.628 (0.790), registers and bridge
+0.356 (0.363), SRAM wrappers 0.314 (0.370), scan ports 0.004 (0.004), shared
+clock trunk 0.355 (0.745).
+
+Hold buffers by what they drive, run 2 (release 1.0 in brackets): a scan
+input 292 (897), a flop's data input 86 (90), an SRAM pin 36 (117), another
+hold buffer 101 (548), other logic 596 (714); of the 292 on scan inputs,
+279 join two flops of one clock gate, 10 flops of two gates, 3 start at no
+flop.
+
+What limits it: against powere (20.366 mW on the same placement, the same
+tree settings), run 2 has 247 more repeaters (+0.010 mW), 0.023 mW more in
+the clock network and 0.008 mW more in the flops, which is what a second
+route with other chain ends moved, not a lever. The levers left are named
+in the README (smaller delay cells in the register tree, whose 26 BUFx24
+spent 0.35 mW at the tree stage of powere; a wider leakage recovery; the
+clock gates by enable of variants gating and gating32, not yet routable).
+
+Release 1.0's worst setup path (``u_regs.stage_addr_q[14]`` to
+``u_regs.access_rdata[16]``, +10.7 ps) is not the worst of run 2 or 3: the
+worst at SS reads +9.9 ps in run 3 (sign-off's ``slack``).
+
 Levers, judged before a full run
 --------------------------------
 
@@ -576,6 +658,48 @@ the tree stage, where the scan order already joins scan inputs again in the
 database before the placement estimate is made afresh: among flops near the
 port registers' mean and behind gates whose flops' incoming paths keep the
 slack that spares them the useful skew.
+
+Variant powerg: scan chain ends on port registers, at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/variant_powerg.mk``: variant powere with ``SCAN_ENDS_AT_PORTS = 1``
+(``flow/scan_order.tcl``, commit ``6fc0ae2``). The sign-off clock check
+counts among the port registers every register that a port reaches in the
+function mode, the chains' first and last flops included (through
+``scan_in`` and ``scan_out``): on powere's final database a session script
+found 341 such registers on ``clk``, as sign-off did, 12 of them only
+through the scan ports. So the scan order, run where the chains' scan
+inputs are joined again anyway, now chooses each chain's ends: a chain that
+holds functional port registers (those a data port reaches through logic;
+scan, reset and clock ports left out) begins on the latest and ends on the
+earliest of them, and adds no register to those the check counts; a chain
+without one begins and ends on the members nearest its clock's
+port-register mean; no chain ends on a synchroniser's first stage. The hops
+next to the chosen ends may run from an early flop to a later one; the
+tree stage's repair buffers them.
+
+Run 2026-12-27, third session, on release 1.0's placement (``make route
+FLOW_VARIANT=powerg NUM_CORES=8``; stopped in the detailed route once the
+global route had been read, since the release run below carries the same
+flow):
+
+- Tree stage: the chains' ends (placement estimate, slow corner; port
+  registers' mean 311.1 ps on ``clk``, 183.9 ps on ``pclk``): chains 0, 6
+  and 7 begin and end on port registers, chains 1 and 3 begin on one and end
+  nearest the mean, chains 2, 4 and 5 hold none and begin and end within
+  3.7 ps of the mean. Shift nets 41,956 um of half-perimeter (powere
+  41,205), and 952 hold buffers (powere 973).
+- Global route: the useful skew again delayed the clone of the GRU's gate
+  by three buffers (its 225 flops' incoming paths -113.0 ps, launched
+  +405.6 ps); -5.6 ps after repair at ``u_core.u_requant.partial_high_q[40]``
+  (powere -4.96 ps), 149 hold buffers.
+- Port registers on the global route's database (the session script, with
+  the placement estimate, slow corner): on ``clk`` 336 registers from
+  -14.8 to +35.7 ps of their mean 310.9 ps, the latest
+  ``u_unpack.map_error`` (a functional port register, chain 0's head). The
+  same script on powere's global-route database read -37.9 to +99.5 ps
+  (``u_core.u_gru.act_wdata[47]``), against sign-off's 95.5 ps on its final
+  database.
 
 Variant gating: clock gates by enable, stopped at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -229,3 +229,97 @@ checks (commit ``a165b13``); one after the other, as in this attempt, they
 would have taken an estimated 2 h 10 min after the views (r13: 29 min for
 the sign-off command; the own checks, run beside it there, are put at about
 100 min in a row, 41 min of it the idle ratio's model build at 2 jobs).
+
+Release 1.1: runs toward it (not yet the release)
+=================================================
+
+Release 1.1 is the flow of ``flow/config.mk`` from commit ``7078643`` on
+(the release 1.0 flow with the tree, scan order and ECO changes of
+``runs/power.rst``, and each scan chain's ends on port registers). It is not
+yet recorded: no single ``make signoff`` from a clean checkout of the final
+flow has run through. The runs so far, on 2026-12-27, each at
+``NUM_CORES=14``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - How
+     - Outcome
+   * - 1
+     - ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a fresh
+       clone of ``940fceb`` (the default flow switched to variant powerg's
+       settings), ``build/`` a link to an empty folder, from 17:50:11 UTC
+     - synthesis, floorplan, placement, tree stage, global and detailed
+       route ran through (route done at 20:07); the ECO stage stopped at
+       20:21 in its leakage recovery with STA-2204 (a hold path's clock
+       port named every cell on its net); fixed in ``5f8180c``
+   * - 2
+     - ``make signoff`` again in the same clone at ``5f8180c``, from
+       20:44:56: make found every stage up to the route unchanged and ran
+       the ECO, the finishing steps, the views, the sign-off command and
+       the own checks
+     - SIGNOFF FAIL, 27 passed; failed ``slack`` (hold -0.95 ps at FF,
+       ``u_pack.word_index_q[0]`` to ``u_gru.u_sram/addr_in[0]``) and
+       ``rebuilt`` (committed views are release 1.0's); the recovery had
+       taken two repair buffers on the clock net of u_gru's SRAM gate back
+       to LVT (``max_length14343``, ``wire14341``), which clocked that SRAM
+       later; fixed in ``7078643``
+   * - 3
+     - a second clone at ``7078643``, its ``build/`` holding run 1's
+       results up to the route and their stage stamps (copied), then
+       ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` from 21:24:24:
+       the ECO onwards
+     - 28 sign-off checks passed and ``rebuilt`` failed (the committed
+       Liberty models were release 1.0's); after ``make update-views``,
+       ``signoff run ... --only rebuilt --out build/signoff/rebuilt``
+       passed 3 of 3 (``runs/signoff_flow11_run3.txt``); the ECO's
+       extraction read +9.9 ps setup and +2.4 ps hold, 739 clock network
+       cells left out of the recovery, 2,904 cells back to LVT
+
+Run 1 and run 2 thus made the clean-checkout database up to the detailed
+route, and the stages after it ran at later commits, so none of the three
+is the one clean-checkout run that the release needs.
+
+Stages of run 1 (times UTC, from its log):
+
+- Synthesis to placement: 17:50 to 18:37 (the placement equal to release
+  1.0's: the tree stage found the same 328 functional port registers, mean
+  311.1 ps on ``clk``, as variant powerg on release 1.0's placement).
+- Tree stage: 952 hold buffers; every chain's ends as in variant powerg.
+- Global route: -5.6 ps after repair at
+  ``u_core.u_requant.partial_high_q[40]``, 149 hold buffers: every
+  useful-skew and repair ``final`` line as variant powerg's at 8 threads.
+- Detailed route (14 threads): to 20:07.
+- ECO, first swap step: extracted -25.8 ps setup, hold -2.2 ps; 82 cells
+  swapped in its first round (setup passes to SLVT, 8 cells on hold paths
+  to LVT, 3 SRAM gates to SLVT), then +9.6 ps and +2.4 ps, and no buffered
+  step needed.
+
+Figures of run 2's sign-off (``build/flow/signoff_base.log`` of its clone),
+beside release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run 2
+   * - Setup SS / TT / FF, function
+     - +10.651 / +179.71 / +238.60 ps
+     - +9.865 / +145.59 / +217.84 ps
+   * - Hold FF, function / shift
+     - +0.276 / +6.5 ps
+     - -0.947 (fails) / +8.2 ps
+   * - Clock port skew / clock slew
+     - 37.2 ps / 35.8 ps
+     - 33.1 ps / 48.1 ps (``clocks`` passes, 16 of 16)
+   * - Power at TT
+     - 42.996 mW
+     - 40.741 mW
+   * - Cell area / cells
+     - 8,754.7 um2 / 66,968
+     - 8,522.5 um2 / 65,482
+   * - SLVT share / gated flops
+     - 7.7% / 99.83%
+     - 3.3% (2,142) / 99.83%

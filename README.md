@@ -10,6 +10,11 @@ macros, built for 1.0 GHz.
 
 ![Routed layout of release 1.0 (run r13, the same DEF): the macro band along the south edge, logic above it](runs/r13_final.png)
 
+**Release 1.1 is not yet made; the default flow is now release 1.1's**
+(section "Release 1.1" below: run 3 of that flow passes every sign-off check once its views are committed, standard cells
+20.41 mW over the frames in run 2 against the target of at most 20.39 mW).
+Release 1.0 below stays the recorded release and builds from its commit.
+
 **Status: release 1.0, commit `832fbd6`: SIGNOFF PASS.** One
 `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
 `832fbd6` with an empty `build/` (2026-12-26, 4 h 36 min) took the frozen
@@ -21,8 +26,9 @@ function and shift modes at SS, TT and FF, with every own check passing;
     SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
 
-`signoff/pending` is empty. `runs/signoff.csv` is the release run's
-(`--record`), and the committed LEF and Liberty models equal its views.
+`signoff/pending` is empty. Since the default flow became release 1.1's,
+`runs/signoff.csv` and the committed Liberty models are run 3's (the LEF did
+not change); release 1.0's are those of commit `832fbd6`.
 
 The release repeats run r13 exactly: the same synthesised netlist and slice
 sites, the same violation counts in every detailed-route pass, the same ECO
@@ -70,66 +76,72 @@ Closure of the frozen RTL, by class (records in `runs/`):
   in 1 h 56 min at 8 threads with no violation (r5: 2 h 52 min, one marker),
   r13 in 1 h 8 min at 12 threads (`runs/route.rst`).
 
-## Toward release 1.1 (power and area recovery)
+## Release 1.1 (power and area recovery): flow through sign-off, release not yet recorded
 
-Release 1.0 stays the signed-off design: the committed default flow
-(`FLOW_VARIANT=base`) still builds it, and nothing in this section changes
-that flow. Release 1.1 is worked in flow variants (`flow/variant_NAME.mk`,
-read after `flow/config.mk` and part of the stage hashes) until one signs
-off. Records: `runs/power.rst`.
+The default flow (`flow/config.mk`, commit `7078643` on) is now the release
+1.1 flow: same RTL, synthesis, floorplan and placement as release 1.0, and
+from the tree stage on:
 
-- Where the power goes (`make power-breakdown`, release 1.0's database and
-  bench window): 22.663 mW of standard cells, of which the clock network
-  5.64 mW and the flops' clock pins 4.58 mW (45% together), combinational
-  logic 7.33 mW, repeaters 3.02 mW, the rest of the flops 1.91 mW, hold
-  buffers 0.043 mW and leakage 0.145 mW. The array is 52% of it.
-- Levers judged at the tree stage on release 1.0's placement: scan chains
-  put in order of clock arrival after the tree (hold buffers 2,061 to
-  1,316, no power), tree buffers x4 to x12 under a x24 root and no dummy
-  loads (clock group -1.14 mW on the placement estimate, 1,010 hold
-  buffers, 63,849 cells against 65,025).
-- Variant `powerd` (that tree, the scan order, a leakage recovery in the
-  ECO and a hold margin of +2 ps after the last route): routed and through
-  the ECO on release 1.0's placement, +14.1 ps setup at SS and +2.1 ps
-  hold at FF on the ECO's extraction. Standard cells 21.431 mW (-5.4%;
-  the clock network -1.10 mW), 65,828 cells (-1,140), SLVT 3.1%, idle
-  ratio 3.69%; sign-off power 41.807 mW (43.00 in 1.0), cell area
-  8,608.7 um2 (8,754.7), hold +2.09 ps; 28 sign-off checks pass, `rebuilt`
-  (no views built for a variant) and `record` (figures not 1.0's) fail. Short of the 10%
-  target (at most 20.39 mW) by about 1.04 mW (`runs/power.rst`).
-- Variant `powere` (powerd with x4 leaf buffers in the tree, which took
-  the clock group from 4.47 to 3.51 mW at the tree stage): routed and
-  through the ECO on release 1.0's placement, no swap needed after the
-  route, +10.1 ps setup at SS and +3.7 ps hold at FF. Standard cells
-  **20.366 mW over the frames (-10.1% against 22.663; target at most
-  20.39)**, clock network 3.534 mW, 65,261 cells (-1,707), SLVT 3.1%, idle
-  ratio 3.75%; sign-off power 40.683 mW (43.00 in 1.0), cell area
-  8,469.3 um2 (8,754.7). Sign-off: 27 checks pass; `clocks` fails on one
-  port register (the first flop of scan chain 6, 95.5 ps from the port
-  registers' mean at SS, limit 50: the scan order puts a chain's latest
-  flop first and the useful skew then delayed its gate), `rebuilt` and
-  `record` fail as the committed views and record are release 1.0's
-  (`runs/signoff_powere.txt`, `runs/power.rst`). The target is met by
-  0.03 mW only.
-- The port-skew miss is open. A step that moves the chain heads at global
-  route, after the useful skew, was tried three times on powere's
-  tree-stage database and each time left the timer's global-route
-  parasitics inconsistent (EST-0104) for the repair that follows; it is
-  not in the flow. The next attempt chooses the heads at the tree stage
-  (`runs/power.rst`).
-- Variants `gating` and `gating32` (clock gates by enable at synthesis,
-  the largest lever: 18.33 mW at the tree stage against 20.57 for tree D,
-  same script and estimate): `gating`'s global route sent SRAM output nets
-  round the die to clear overflow (-1.8 ns on one 126 fF net) and was
-  stopped; `gating32` (gates for 32 flops and up) needed 2,929 hold buffers
-  at the tree stage and its legalizer failed. Neither is routed.
-- Carried from the review of 1.0: the unused `net_signatures` proc is out
-  of `flow/eco.tcl`, and `flow/slices.tcl` and `scripts/slice_share.tcl`
-  now share one cone walk (`flow/input_cone.tcl`; slice sites, share and
-  boxes identical to release 1.0's).
-- Next: close the port skew in a variant, make it the default flow and
-  build release 1.1 from a clean checkout (`make signoff NUM_CORES=14
-  SIGNOFF_ARGS=--record`).
+- Clock tree: buffers x4 to x12 under a x24 root, x4 leaf buffers and no
+  dummy loads (the tree builder had taken x24 buffers throughout, x8 leaves
+  and 288 dummy loads).
+- Scan chains put in order of clock arrival after the tree, so that a shift
+  hop mostly joins two flops of one leaf, with each chain's ends on
+  functional port registers (or the members nearest their mean), so that
+  the ends add no late register to the port-skew check (variant `powere`
+  had failed it at 95.5 ps, a chain head behind a gate that the useful
+  skew delays).
+- ECO: hold repaired to a margin of its own (a slack under +2 ps counts as a
+  miss), and SLVT cells off the clock network with 15 ps of setup slack back
+  to LVT after the repair.
+
+Run 3 (`runs/release.rst`: the clean-checkout run of `940fceb` up to the
+detailed route, the ECO onwards at `7078643` after two fixes to the
+ECO's leakage recovery) passed 28 sign-off checks and failed only `rebuilt`,
+since the committed views were release 1.0's; with run 3's views committed
+that check passes (`runs/signoff_flow11_run3.txt`). Every own check that had
+ended at landing passed; its idle ratio was still running, and run 2's
+(the same database but for the ECO's last step) is quoted. The power
+target is missed by 0.02 mW (below): it stays open, with its figure and
+what limits it in `runs/power.rst`. Release 1.1 itself is one
+`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
+the final flow, then `signoff run --release`; it has not run yet.
+
+| Figure | Release 1.0 (`832fbd6`) | 1.1 flow, run 3 (`7078643`) |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed (release run) | 28 passed; `rebuilt` failed on release 1.0's committed views and passed (3 of 3) once run 3's were committed; `record` written, not compared |
+| Setup SS / TT / FF, function | +10.7 / +179.7 / +238.6 ps | +9.9 / +145.6 / +217.8 ps |
+| Hold FF, function / shift (at least +2 ps of its own asked for 1.1) | +0.3 / +6.5 ps | +2.4 / +8.2 ps |
+| Clock port skew SS (limit 50 ps) / clock slew TT (limit 60 ps) | 37.2 / 35.8 ps | 33.1 / 48.1 ps |
+| Power at TT (sign-off) | 43.00 mW | 40.75 mW |
+| Standard cells over the frames (`make idle-ratio`; target at most 20.39 mW) | 22.66 mW | 20.41 mW in run 2 (20.4075; run 3's own idle ratio not finished at landing): **missed by 0.02 mW** |
+| Idle ratio (limit 15%) | 4.51% | 3.84% (run 2) |
+| Cells / cell area | 66,968 / 8,754.7 um2 | 65,482 / 8,522.5 um2 |
+| Wire | 651 mm | 651.2 mm |
+| SLVT share (limit 32%) / gated flops (at least 95%) | 7.7% / 99.83% | 3.3% (2,146) / 99.83% |
+| Slice registers (within 2 um) | 0.000 um | 0.000 um, none missing |
+| Liberty comparison, scan shift, four-state reset, floorplan checks | pass | pass |
+| Clock network power (`make power-breakdown`) | 5.642 mW | 3.557 mW (run 2) |
+| Hold buffers | 2,310 | 1,101 (run 2) |
+
+Open for release 1.1: the 10% power target (run 2: 20.408 mW, 9.95% under
+1.0; variant `powere` had reached 20.366 mW on the same placement but failed
+the port skew, and the difference is a second route's repeaters and chain
+ends, not a lever); levers left are smaller delay cells in the register
+tree's delay chain (26 BUFx24 spent 0.35 mW at powere's tree stage), a wider
+leakage recovery in the ECO, and clock gates by enable once they route. Then
+one clean-checkout `make signoff` of the final flow and `signoff run
+--release`. Records: `runs/power.rst` (breakdown, levers, variants),
+`runs/release.rst`.
+Variants tried on the way (`runs/power.rst`): `powerd` (the tree with x8
+leaves, 21.431 mW), `powere` (x4 leaves, 20.366 mW, failed the port skew),
+`powerg` (powere with the chain ends on port registers, global route only,
+port registers within -14.8 to +35.7 ps of their mean against powere's
++99.5 ps), and `gating`/`gating32` (clock gates by enable at synthesis,
+stopped at global route and at the tree stage). Carried from the review of
+1.0: the unused `net_signatures` proc is out of `flow/eco.tcl`, and
+`flow/slices.tcl` and `scripts/slice_share.tcl` share one cone walk
+(`flow/input_cone.tcl`).
 
 ## RTL freeze
 
@@ -178,7 +190,7 @@ of `832fbd6`; `runs/release.rst`); run r13 gave every one the same.
 | Gate-level bench | synthesised and final netlists | pass on both, all runs | release 1.0, `832fbd6` |
 | Netlist equivalence | final = synthesised, final = RTL | pass | release 1.0, `832fbd6` |
 | Constraints | sdc, constrained, exceptions | pass | release 1.0, `832fbd6` |
-| Hand-off views | rebuilt views equal the committed ones | pass (committed LEF and Liberty are r13's, equal to the release's) | release 1.0, `832fbd6` |
+| Hand-off views | rebuilt views equal the committed ones | pass (the LEF and Liberty committed then were r13's, equal to the release's; the Liberty models committed now are run 3's of the 1.1 flow) | release 1.0, `832fbd6` |
 | Hand-off timing models | agree with flat timing port by port within 5 ps (`make liberty-check`) | pass: worst gap 2.35 ps at SS, 1.60 ps at FF (r1: 8.3 ps at `res_tdata[31]`) | `make liberty-check`, release 1.0 |
 | Cell count | planned 100,000 (lock) | 62,486 synthesised, 66,968 placed | release 1.0, `832fbd6` |
 
@@ -189,7 +201,7 @@ abstract LEF (pins on their edges, obstructions on M1 to M7, supply pins on
 M9), Liberty models at SS and FF (each written in a session of its own
 corner, from constraints without the clock port's driving cell), the routed
 netlist, the SPEF and the SDC of each mode. The LEF and both Liberty models
-are committed in `views/` (run r13's, `make update-views`); how to use them is
+are committed in `views/` (run 3 of the release 1.1 flow, `make update-views`; release 1.0's were run r13's); how to use them is
 in `doc/integration.rst`.
 
 ## Documents
