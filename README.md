@@ -124,6 +124,8 @@ the final flow, then `signoff run --release`; it has not run yet.
 | Clock network power (`make power-breakdown`) | 5.642 mW | 3.557 mW (run 2) |
 | Hold buffers | 2,310 | 1,101 (run 2) |
 
+Layout of run 3: `runs/flow11_run3_final.png` (`make image IMAGE_STAGE=6_final`).
+
 Open for release 1.1: the 10% power target (run 2: 20.408 mW, 9.95% under
 1.0; variant `powere` had reached 20.366 mW on the same placement but failed
 the port skew, and the difference is a second route's repeaters and chain
