@@ -666,7 +666,7 @@ Variant powerg: scan chain ends on port registers, at the tree stage
 (``flow/scan_order.tcl``, commit ``6fc0ae2``). The sign-off clock check
 counts among the port registers every register that a port reaches in the
 function mode, the chains' first and last flops included (through
-``scan_in`` and ``scan_out``): on powere's final database a session script
+``scan_in`` and ``scan_out``): on powere's final database a script run by hand (not committed)
 found 341 such registers on ``clk``, as sign-off did, 12 of them only
 through the scan ports. So the scan order, run where the chains' scan
 inputs are joined again anyway, now chooses each chain's ends: a chain that
@@ -693,7 +693,7 @@ flow):
   by three buffers (its 225 flops' incoming paths -113.0 ps, launched
   +405.6 ps); -5.6 ps after repair at ``u_core.u_requant.partial_high_q[40]``
   (powere -4.96 ps), 149 hold buffers.
-- Port registers on the global route's database (the session script, with
+- Port registers on the global route's database (the same uncommitted script, with
   the placement estimate, slow corner): on ``clk`` 336 registers from
   -14.8 to +35.7 ps of their mean 310.9 ps, the latest
   ``u_unpack.map_error`` (a functional port register, chain 0's head). The

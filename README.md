@@ -100,7 +100,7 @@ detailed route, the ECO onwards at `7078643` after two fixes to the
 ECO's leakage recovery) passed 28 sign-off checks and failed only `rebuilt`,
 since the committed views were release 1.0's; with run 3's views committed
 that check passes (`runs/signoff_flow11_run3.txt`). Every own check that had
-ended at landing passed; its idle ratio was still running, and run 2's
+ended when this was written passed; its idle ratio was still running, and run 2's
 (the same database but for the ECO's last step) is quoted. The power
 target is missed by 0.02 mW (below): it stays open, with its figure and
 what limits it in `runs/power.rst`. Release 1.1 itself is one
@@ -114,7 +114,7 @@ the final flow, then `signoff run --release`; it has not run yet.
 | Hold FF, function / shift (at least +2 ps of its own asked for 1.1) | +0.3 / +6.5 ps | +2.4 / +8.2 ps |
 | Clock port skew SS (limit 50 ps) / clock slew TT (limit 60 ps) | 37.2 / 35.8 ps | 33.1 / 48.1 ps |
 | Power at TT (sign-off) | 43.00 mW | 40.75 mW |
-| Standard cells over the frames (`make idle-ratio`; target at most 20.39 mW) | 22.66 mW | 20.41 mW in run 2 (20.4075; run 3's own idle ratio not finished at landing): **missed by 0.02 mW** |
+| Standard cells over the frames (`make idle-ratio`; target at most 20.39 mW) | 22.66 mW | 20.41 mW in run 2 (20.4075; run 3's own idle ratio not finished when this was written): **missed by 0.02 mW** |
 | Idle ratio (limit 15%) | 4.51% | 3.84% (run 2) |
 | Cells / cell area | 66,968 / 8,754.7 um2 | 65,482 / 8,522.5 um2 |
 | Wire | 651 mm | 651.2 mm |
