@@ -241,6 +241,212 @@ proc rehang_gate { label gate macros target } {
     [get_property $clock_input slew_max] [expr { [llength $removed] ? [join $removed ", "] : "nothing" }]]
 }
 
+# DELAY CHAIN HELPERS (for the DELAY CHAINS step at the end of the clock
+# adjustments)
+# A chain's stages are delay buffers in series, each the only delay buffer
+# that the one before drives; a stage's taps are the other pins it drives.
+proc chain_loads { buffer } {
+  return [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : [continue] }
+  }]
+}
+
+proc chain_next { buffer } {
+  set next [lmap iterm [chain_loads $buffer] {
+    expr { [string match delaybuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue] }
+  }]
+  return [expr { [llength $next] == 1 ? [lindex $next 0] : "" }]
+}
+
+proc iterm_name { iterm } {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc chain_taps { buffer } {
+  set next [chain_next $buffer]
+  return [lmap iterm [chain_loads $buffer] {
+    expr { [$iterm getInst] eq $next ? [continue] : [iterm_name $iterm] }
+  }]
+}
+
+proc worst_load_slew { buffer } {
+  set worst 0.0
+  foreach iterm [chain_loads $buffer] {
+    set worst [expr { max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max]) }]
+  }
+  return $worst
+}
+
+proc chain_swap { buffer rank } {
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $::env(DELAY_CHAIN_CELLS) $rank]]
+}
+
+proc cell_rank { buffer } {
+  return [lsearch -exact $::env(DELAY_CHAIN_CELLS) [[$buffer getMaster] getName]]
+}
+
+# A segment's lateness: the delay from the pin that drives its chain to its
+# taps, against that delay before the rebuild. A change of load on the tree
+# net above moves the whole tree, so it is not counted.
+proc segment_error { taps targets reference } {
+  set before [expr { [tcl::mathop::+ {*}[lmap pin $taps { dict get $targets $pin }]] / [llength $taps] }]
+  if { [lindex $reference 0] ne "" } {
+    set before [expr { $before - [lindex $reference 1] }]
+    set now [expr { [mean_arrival $taps] - [get_property [get_pins [lindex $reference 0]] arrival_max_rise] }]
+  } else {
+    set now [mean_arrival $taps]
+  }
+  return [expr { $now - $before }]
+}
+
+proc insert_stage { segment } {
+  set first [lindex $segment 0]
+  lassign [$first getLocation] x y
+  set name delaybuf_chain_$::chain_added
+  insert_buffer -buffer_cell [lindex $::env(DELAY_CHAIN_CELLS) 0] \
+    -load_pins [get_pins [$first getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $name -net_name delaynet_chain_$::chain_added
+  incr ::chain_added
+  return [linsert $segment 0 [[[[$first findITerm A] getNet] getFirstOutput] getInst]]
+}
+
+proc rebuild_delay_chains { } {
+  set block [ord::get_db_block]
+  set tolerance $::env(DELAY_CHAIN_TOLERANCE)
+  set weakest [lindex $::env(DELAY_CHAIN_CELLS) 0]
+  set strongest [expr { [llength $::env(DELAY_CHAIN_CELLS)] - 1 }]
+  set ::chain_added 0
+  set removed 0
+  # Heads: delay buffers not driven by a stage of the same chain.
+  set heads {}
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match delaybuf_* [$inst getName]] } {
+      continue
+    }
+    dict incr before [[$inst getMaster] getName]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]
+         && [chain_next [$driver getInst]] eq $inst } {
+      continue
+    }
+    lappend heads [list [get_property [get_pins [$inst getName]/A] arrival_max_rise] $inst]
+  }
+  # Every tap keeps the delay that it has now from its chain's driver.
+  set targets [dict create]
+  set chains {}
+  foreach head [lsort -real -index 0 $heads] {
+    set head [lindex $head 1]
+    set driver [[[$head findITerm A] getNet] getFirstOutput]
+    if { $driver eq "NULL" } {
+      set reference [list "" 0.0]
+    } else {
+      set pin [iterm_name $driver]
+      set reference [list $pin [get_property [get_pins $pin] arrival_max_rise]]
+    }
+    set stages {}
+    for { set stage $head } { $stage ne "" } { set stage [chain_next $stage] } {
+      lappend stages $stage
+      foreach pin [chain_taps $stage] {
+        dict set targets $pin [get_property [get_pins $pin] arrival_max_rise]
+      }
+    }
+    lappend chains [list $stages $reference]
+  }
+  foreach chain $chains {
+    lassign $chain stages reference
+    set label [[lindex $stages 0] getName]
+    set segment {}
+    foreach stage $stages {
+      lappend segment $stage
+      set taps [chain_taps $stage]
+      if { [llength $taps] == 0 } {
+        continue
+      }
+      # The weakest cells whose loads slew under the limit.
+      foreach buffer $segment {
+        chain_swap $buffer 0
+      }
+      estimate_parasitics -placement
+      foreach buffer $segment {
+        while { [worst_load_slew $buffer] > $::env(DELAY_CHAIN_MAX_SLEW) && [cell_rank $buffer] < $strongest } {
+          chain_swap $buffer [expr { [cell_rank $buffer] + 1 }]
+          estimate_parasitics -placement
+        }
+      }
+      # Whole weak stages in or out while that brings the segment nearer its
+      # delay before.
+      set error [segment_error $taps $targets $reference]
+      while { $error < -$tolerance } {
+        set segment [insert_stage $segment]
+        estimate_parasitics -placement
+        set trial [segment_error $taps $targets $reference]
+        if { abs($trial) >= abs($error) } {
+          remove_buffers [[lindex $segment 0] getName]
+          incr ::chain_added -1
+          set segment [lrange $segment 1 end]
+          estimate_parasitics -placement
+          break
+        }
+        set error $trial
+      }
+      while { $error > $tolerance && [llength $segment] > 1 } {
+        set first [lindex $segment 0]
+        set width [expr { [get_property [get_pins [$first getName]/Y] arrival_max_rise]
+                          - [get_property [get_pins [$first getName]/A] arrival_max_rise] }]
+        if { $error - $width < -$error } {
+          break
+        }
+        remove_buffers [$first getName]
+        incr removed
+        set segment [lrange $segment 1 end]
+        estimate_parasitics -placement
+        set error [segment_error $taps $targets $reference]
+      }
+      # Then one stage at a time one cell stronger (faster) where the segment
+      # is late, or weaker where it is early, while that brings it nearer and
+      # keeps the slew under the limit.
+      set moved 1
+      while { $moved && abs($error) > $tolerance } {
+        set moved 0
+        set step [expr { $error > 0 ? 1 : -1 }]
+        foreach buffer $segment {
+          set rank [cell_rank $buffer]
+          set next [expr { $rank + $step }]
+          if { $next < 0 || $next > $strongest } {
+            continue
+          }
+          chain_swap $buffer $next
+          estimate_parasitics -placement
+          set trial [segment_error $taps $targets $reference]
+          if { abs($trial) < abs($error) && [worst_load_slew $buffer] <= $::env(DELAY_CHAIN_MAX_SLEW) } {
+            set error $trial
+            set moved 1
+            break
+          }
+          chain_swap $buffer $rank
+          estimate_parasitics -placement
+        }
+      }
+      puts [format "Delay chain %s: %d stages (%s) to %d pins, %+.1f ps against their delay before, slew %.1f ps" \
+        $label [llength $segment] [join [lmap buffer $segment { regsub {_ASAP7_75t_.*} [[$buffer getMaster] getName] {} }] " "] \
+        [llength $taps] $error [worst_load_slew [lindex $segment end]]]
+      set segment {}
+    }
+    if { [llength $segment] } {
+      error "delay chain $label ends on a stage that drives no pin"
+    }
+  }
+  set after [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match delaybuf_* [$inst getName]] } {
+      dict incr after [[$inst getMaster] getName]
+    }
+  }
+  puts "Delay chains: [llength $chains] chains; stages before: $before; after: $after; $::chain_added added, $removed removed"
+}
+
 # The hook's caller reports only an error's message, so the adjustments
 # below print their stack when one fails.
 if { [catch {
@@ -352,6 +558,21 @@ foreach top [$block getInsts] {
     }
   }
 }
+
+  # DELAY CHAINS
+  # The tree builder delays branches with chains of its root buffer, which
+  # toggle with the clock: release 1.1's second run kept 26 BUFx24 of them,
+  # 0.35 mW of its 20.41 mW of standard cells at TT. Where DELAY_CHAIN_CELLS
+  # is set (weakest first), each chain is rebuilt from those cells with the
+  # arrival that it had at every pin it clocks: each stage takes the weakest
+  # cell that keeps the slew at the pins it drives under DELAY_CHAIN_MAX_SLEW,
+  # weak stages go in ahead of a segment that arrives early, and stages are
+  # then strengthened (which shortens them) or dropped until the segment
+  # arrives within DELAY_CHAIN_TOLERANCE of its old time (estimates at SS on
+  # placement parasitics).
+  if { [info exists ::env(DELAY_CHAIN_CELLS)] && [llength $::env(DELAY_CHAIN_CELLS)] } {
+    rebuild_delay_chains
+  }
 } message] } {
   puts $::errorInfo
   error "clock adjustments: $message"
