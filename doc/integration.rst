@@ -124,8 +124,10 @@ into ``build/views/<variant>/``. It depends on the flow's ``final`` target, so
 ``make signoff`` builds them as well. The LEF and the two Liberty models are
 also committed in ``views/``, and sign-off compares them with the ones just
 built. After a run that changes them, ``make update-views`` copies the new
-ones there, to be committed. The committed views are those of run 3 of the
-release 1.1 flow (``runs/release.rst``); release 1.0's were run r13's, and
+ones there, to be committed. The committed Liberty models are those of
+variant powerh of the release 1.1 flow (``runs/power.rst``; copied from its
+build folder as ``make update-views`` does, and compared by sign-off's
+``rebuilt`` check); the LEF is unchanged since run 3; release 1.0's were run r13's, and
 the power and model figures in this note are still r13's. On run r1
 the views took 10 to 15 minutes
 with two threads, depending on the load of the machine. The slice placement

@@ -294,7 +294,12 @@ through repeaters of its own, the first of them is) only where the moved
 pin keeps its slew within 80 ps (estimated at SS). A gate still more than
 15 ps late is hung on the tree net within 80 um, behind no other gate, that
 brings its SRAM nearest the target. A flop more than 50 um from its leaf
-buffer moves to the nearest leaf below the same gate.
+buffer moves to the nearest leaf below the same gate. The tree builder's
+delay chains (BUFx24 in series) are then rebuilt from small buffers
+(x2 to x12, x24 only where nothing weaker keeps the slew at the pins that a
+stage drives within 30 ps at SS), keeping each segment's delay from the
+pin that drives the chain to within 3 ps where a whole stage more or less
+does not bring it nearer.
 
 After routing, the ECO stage swaps cells between the LVT and SLVT flavours
 (same outline and pins, so no wire changes) on the extracted layout: SLVT on

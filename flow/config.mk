@@ -89,6 +89,14 @@ export SCAN_ENDS_AT_PORTS = 1
 # leaves for clusters of about ten flops and 288 dummy loads; release 1.0's
 # clock network spent 5.64 mW of 22.66 (runs/power.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
+# The tree builder's delay chains (BUFx24, its root buffer) rebuilt from
+# small buffers with each chain's delay to its pins kept (flow/post_cts.tcl,
+# DELAY CHAINS), weakest first; BUFx24 last, for a stage that only it keeps
+# under the slew limit. Variant powerh: 0.25 mW less at the tree stage and
+# 20.16 mW of standard cells over the frames, routed (runs/power.rst).
+export DELAY_CHAIN_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export DELAY_CHAIN_MAX_SLEW = 30
+export DELAY_CHAIN_TOLERANCE = 3
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl

@@ -314,7 +314,6 @@ proc insert_stage { segment } {
 proc rebuild_delay_chains { } {
   set block [ord::get_db_block]
   set tolerance $::env(DELAY_CHAIN_TOLERANCE)
-  set weakest [lindex $::env(DELAY_CHAIN_CELLS) 0]
   set strongest [expr { [llength $::env(DELAY_CHAIN_CELLS)] - 1 }]
   set ::chain_added 0
   set removed 0
@@ -563,12 +562,14 @@ foreach top [$block getInsts] {
   # The tree builder delays branches with chains of its root buffer, which
   # toggle with the clock: release 1.1's second run kept 26 BUFx24 of them,
   # 0.35 mW of its 20.41 mW of standard cells at TT. Where DELAY_CHAIN_CELLS
-  # is set (weakest first), each chain is rebuilt from those cells with the
-  # arrival that it had at every pin it clocks: each stage takes the weakest
-  # cell that keeps the slew at the pins it drives under DELAY_CHAIN_MAX_SLEW,
-  # weak stages go in ahead of a segment that arrives early, and stages are
-  # then strengthened (which shortens them) or dropped until the segment
-  # arrives within DELAY_CHAIN_TOLERANCE of its old time (estimates at SS on
+  # is set (weakest first), each chain is rebuilt from those cells, segment
+  # by segment (a segment ends on a stage that clocks a pin other than the
+  # next stage), keeping the delay that the segment's pins had from the pin
+  # driving the chain: each stage takes the weakest cell that keeps the slew
+  # at the pins it drives under DELAY_CHAIN_MAX_SLEW, weak stages go in or
+  # out while that brings the segment nearer its old delay, and then one
+  # stage at a time takes the next stronger or weaker cell while that brings
+  # it nearer, until it is within DELAY_CHAIN_TOLERANCE (estimates at SS on
   # placement parasitics).
   if { [info exists ::env(DELAY_CHAIN_CELLS)] && [llength $::env(DELAY_CHAIN_CELLS)] } {
     rebuild_delay_chains

@@ -371,6 +371,14 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 40.75 mW; 8,522.5 um2; SLVT 3.3%; port skew 33.1 ps
      - 65,482
+   * - powerh (release 1.1 work): the 1.1 flow with the tree's delay chains rebuilt from small buffers, on run 1's placement, 14 threads
+     - 29 passed, rebuilt failed on run 3's views and passed once powerh's were committed; runs/signoff_powerh.txt
+     - +3.8 at global route, +5.0 routed, +11.9 after the ECO (SS); +172.3 TT, +237.4 FF
+     - 0.0
+     - +0.5 routed, +2.9 after the ECO (FF)
+     - 0
+     - 40.48 mW; 8,487.9 um2; SLVT 3.0%; port skew 27.6 ps; standard cells 20.159 mW over the frames; detailed route 50 min, 0 violations
+     - 65,291
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.

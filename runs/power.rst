@@ -249,7 +249,9 @@ the session).
 
 Standard cells 20.408 mW (``make idle-ratio`` in run 2: 20.4075 mW), 9.95%
 under release 1.0's 22.663 mW: **the 10% target (at most 20.39 mW) is
-missed by 0.02 mW**. 65,482 cells (release 1.0: 66,968).
+missed by 0.02 mW**. 65,482 cells (release 1.0: 66,968). Variant powerh
+(below), with the tree builder's delay chains rebuilt from small buffers,
+reached 20.159 mW on the same placement.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +308,11 @@ flop.
 What limits it: against powere (20.366 mW on the same placement, the same
 tree settings), run 2 has 247 more repeaters (+0.010 mW), 0.023 mW more in
 the clock network and 0.008 mW more in the flops, which is what a second
-route with other chain ends moved, not a lever. The levers left are named
-in the README (smaller delay cells in the register tree, whose 26 BUFx24
-spent 0.35 mW at the tree stage of powere; a wider leakage recovery; the
-clock gates by enable of variants gating and gating32, not yet routable).
+route with other chain ends moved, not a lever. The levers left were
+smaller delay cells in the tree's delay chains, whose 26 BUFx24 spent
+0.35 mW at the tree stage of powere (taken by variant powerh below), a
+wider leakage recovery, and the clock gates by enable of variants gating
+and gating32, not yet routable.
 
 Release 1.0's worst setup path (``u_regs.stage_addr_q[14]`` to
 ``u_regs.access_rdata[16]``, +10.7 ps) is not the worst of run 2 or 3: the
@@ -700,6 +703,167 @@ flow):
   same script on powere's global-route database read -37.9 to +99.5 ps
   (``u_core.u_gru.act_wdata[47]``), against sign-off's 95.5 ps on its final
   database.
+
+Variant powerh: delay chains of small buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of the 1.1 flow's run 2 above puts 0.355 mW in the clock
+trunk's shared cells: the tree builder's delay chains, 26 BUFx24 (its root
+buffer) in series, which toggle with the clock. They delay the register
+trees of ``clk`` (seven in series, about 190 ps) and ``pclk`` (two), and the
+branches of several clock gates (the SRAM gates, ``u_act0``, ``u_core``'s
+array gate and ``u_regs``' two gates). A BUFx24 stage there takes 25 to
+30 ps at SS for about 10.7 uW of internal power at TT; a BUFx2 stage
+between two chain stages about 23 ps.
+
+``flow/variant_powerh.mk`` (commit ``4d35189``) sets ``DELAY_CHAIN_CELLS``,
+and the tree stage (``flow/post_cts.tcl``, DELAY CHAINS, after the chain
+trims and the SRAM gates' moves) rebuilds each chain from those cells,
+segment by segment (a segment ends on a stage that clocks a pin other than
+the next stage): each stage first takes the weakest cell that keeps the
+slew at the pins it drives under ``DELAY_CHAIN_MAX_SLEW`` (30 ps), weak
+stages go in or out while that brings the segment nearer the delay that
+it had from its chain's driver to its pins, and then one stage at a time
+takes the next stronger or weaker cell while that brings it nearer, to
+within ``DELAY_CHAIN_TOLERANCE`` (3 ps). All estimates are at SS on
+placement parasitics. The delay counts from the pin that drives the
+chain, since lighter chain inputs make the whole tree earlier.
+
+Run 2026-12-28 on run 1's placement (the base flow's, copied from its
+clone; ``make route FLOW_VARIANT=powerh NUM_CORES=14``); the first attempt
+of the step, stopped in the tree stage, left two segments 25 and 27 ps
+late after strengthening their stages up to BUFx24 (slower than BUFx12f at
+that load), so the step now keeps a change only where it brings the
+segment nearer its delay.
+
+.. list-table:: Tree stage, on the same placement (``make power-breakdown``'s script on ``4_cts.odb`` with placement parasitics and run 2's busy-window activity, 2 threads)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 flow, run 1
+     - powerh
+   * - Delay chain stages
+     - 26 BUFx24
+     - 27: 14 BUFx2, 7 BUFx3, 2 BUFx4f, 2 BUFx6f, 2 BUFx24
+   * - Standard cells (mW)
+     - 19.615
+     - 19.364
+   * - Clock network (mW)
+     - 3.511
+     - 3.270
+   * - Clock trunk, shared cells (mW)
+     - 0.349
+     - (in the clock network)
+   * - Hold buffers at the tree stage
+     - 952
+     - 852
+   * - ``clk`` port registers against their mean (ps; uncommitted script, placement estimate, SS)
+     - -14.7 / +35.8
+     - -15.3 / +35.2
+
+The step's own report (``4_1_cts.log``): of 12 segments, 8 ended within
+the 3 ps tolerance; ``delaybuf_7_clk``'s (a leaf buffer) -3.2 ps,
+``delaybuf_6_clk``'s two lower segments (``u_regs``' gates) -3.6 ps each,
+and ``delaybuf_1_clk``'s (the gates of ``u_wmem2`` and ``u_wmem3``) -7.4 ps
+early, where a further stage would have made it worse. Three
+gates (``u_wmem1``, ``u_map0``, the bridge's) read 66.8 ps of slew at
+their clock pins, over the step's 30 ps, as they did before the rebuild
+(the same uncommitted script on run 1's database: 65.8, 60.4 and 66.8 ps,
+wire-dominated); that segment kept a BUFx24 at its end.
+
+Then, from the same run:
+
+- Global route: 34 min 46 s; useful skew again three buffers ahead of the
+  clone of the GRU's gate; after repair +3.8 ps (run 1: -5.6 ps), 280
+  buffers, 113 hold buffers (run 1: 149); no overflow.
+- Detailed route: 49 min 57 s at 14 threads, 0 violations after pass 5.
+- ECO: the routed database read +5.0 ps setup (SS) and +0.5 ps hold
+  (FF); the first swap step took 10 cells and one SRAM gate to SLVT and
+  read +11.9 / +2.9 ps, so the buffered step had nothing to do; the last
+  step's recovery took 2,678 of 4,626 candidates back to LVT, and
+  +11.9 / +2.9 ps stood.
+- Sign-off (``make signoff FLOW_VARIANT=powerh NUM_CORES=14``;
+  ``runs/signoff_powerh.txt``): 29 passed, ``rebuilt`` failed since the
+  committed views were the base flow's run 3's. Setup +11.9 / +172.3 /
+  +237.4 ps (SS / TT / FF), hold at FF +2.9 ps in function and +6.7 ps in
+  shift, port skew 27.6 ps, clock slew 46.8 ps at TT, 40.48 mW at TT
+  (run 3: 40.75 mW), 65,291 cells, 8,487.9 um2, 644.2 mm of wire.
+- Worst setup path at SS: ``u_regs.stage_addr_q[13]`` to
+  ``u_regs.access_rdata[16]`` (+11.9 ps), the same register-read path as
+  release 1.0's (``stage_addr_q[14]``, +10.7 ps); neither the leakage
+  recovery nor the rebuilt chains moved it off the register bank.
+
+``make idle-ratio`` in the same ``make signoff`` (own checks): **standard
+cells 20.1588 mW over the frames**, 11.05% under release 1.0's 22.663 mW,
+so the 10% target (at most 20.39 mW) is met with 0.23 mW to spare; idle
+ratio 2.63% (0.5297 mW idle). Its slice check first failed for want of
+``slice_sites.txt``, a placement output that had not been copied with the
+placement; with it copied, ``make slice-check FLOW_VARIANT=powerh`` passed
+(0.000 um, none missing). SLVT 3.0% (1,987 of 65,291 cells), gated flops
+99.83%, the Liberty comparison, scan, cross-check and floorplan checks
+passed.
+
+Breakdown (``scripts/power_breakdown.tcl`` through the flow's ``run``
+target on the final database with its SPEF and the busy-window SAIF that
+that ``make idle-ratio`` simulated, copied to a folder of its own, 2
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0 (mW)
+     - 1.1 flow, run 2 (mW)
+     - powerh (mW)
+   * - Clock network
+     - 5.642
+     - 3.557 (739 cells)
+     - 3.306 (740 cells; shared trunk 0.218, run 2 0.355)
+   * - Flop clock pins
+     - 4.579
+     - 4.579
+     - 4.579
+   * - Flops, rest
+     - 1.909
+     - 1.919
+     - 1.909
+   * - Combinational logic
+     - 7.330
+     - 7.234
+     - 7.238
+   * - Hold buffers
+     - 0.043 (2,310)
+     - 0.029 (1,101)
+     - 0.020 (965)
+   * - Repeaters
+     - 3.016 (6,077)
+     - 2.983 (5,787)
+     - 3.003 (5,729)
+   * - Leakage
+     - 0.145
+     - 0.107
+     - 0.104
+   * - Standard cells
+     - 22.663
+     - 20.408
+     - 20.159
+
+The clock network accounts for the difference (0.25 mW, as at the tree
+stage); the rest moves within a few hundredths of a milliwatt, as a
+second route does.
+
+By unit (mW; run 2 in brackets): array columns 11.176 (11.162),
+requantizer 4.008 (4.006), GRU 0.158 (0.159), fetch and sequencer 3.419
+(3.422), stream units 0.628 (0.628), registers and bridge 0.329 (0.356),
+SRAM wrappers 0.214 (0.314), scan ports 0.010 (0.004), shared clock trunk
+0.218 (0.355). Hold buffers by what they drive: a scan input 298, a flop's
+data input 77, an SRAM pin 31, another hold buffer 120, other logic 446;
+of the 298 on scan inputs, 281 join two flops of one clock gate.
+
+The base flow takes these settings from commit ``REPLACE_COMMIT`` on
+(``flow/config.mk``, CLOCK TREE), with the committed Liberty models
+renewed from this run; release 1.1 itself (one clean-checkout ``make
+signoff`` of that flow, then ``signoff run --release``) has not run yet.
 
 Variant gating: clock gates by enable, stopped at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,8 +11,10 @@ macros, built for 1.0 GHz.
 ![Routed layout of release 1.0 (run r13, the same DEF): the macro band along the south edge, logic above it](runs/r13_final.png)
 
 **Release 1.1 is not yet made; the default flow is now release 1.1's**
-(section "Release 1.1" below: run 3 of that flow passes every sign-off check once its views are committed, standard cells
-20.41 mW over the frames in run 2 against the target of at most 20.39 mW).
+(section "Release 1.1" below: variant `powerh`, whose settings the default
+flow now holds, passes 29 sign-off checks and `rebuilt` once its views are
+committed, with standard cells at 20.16 mW over the frames against the
+target of at most 20.39 mW; the clean-checkout release run has not run yet).
 Release 1.0 below stays the recorded release and builds from its commit.
 
 **Status: release 1.0, commit `832fbd6`: SIGNOFF PASS.** One
@@ -27,8 +29,9 @@ function and shift modes at SS, TT and FF, with every own check passing;
     SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
 
 `signoff/pending` is empty. Since the default flow became release 1.1's,
-`runs/signoff.csv` and the committed Liberty models are run 3's (the LEF did
-not change); release 1.0's are those of commit `832fbd6`.
+`runs/signoff.csv` is run 3's and the committed Liberty models are variant
+`powerh`'s (the LEF did not change); release 1.0's are those of commit
+`832fbd6`.
 
 The release repeats run r13 exactly: the same synthesised netlist and slice
 sites, the same violation counts in every detailed-route pass, the same ECO
@@ -94,6 +97,9 @@ from the tree stage on:
 - ECO: hold repaired to a margin of its own (a slack under +2 ps counts as a
   miss), and SLVT cells off the clock network with 15 ps of setup slack back
   to LVT after the repair.
+- Delay chains (from variant `powerh`): the tree builder's chains of BUFx24
+  (26 on this placement, 0.35 mW) rebuilt from x2 to x12 buffers with each
+  segment's delay kept to within a few picoseconds.
 
 Run 3 (`runs/release.rst`: the clean-checkout run of `940fceb` up to the
 detailed route, the ECO onwards at `7078643` after two fixes to the
@@ -101,41 +107,47 @@ ECO's leakage recovery) passed 28 sign-off checks and failed only `rebuilt`,
 since the committed views were release 1.0's; with run 3's views committed
 that check passes (`runs/signoff_flow11_run3.txt`). Every own check that had
 ended when this was written passed; its idle ratio was still running, and run 2's
-(the same database but for the ECO's last step) is quoted. The power
-target is missed by 0.02 mW (below): it stays open, with its figure and
-what limits it in `runs/power.rst`. Release 1.1 itself is one
-`make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
-the final flow, then `signoff run --release`; it has not run yet.
+(the same database but for the ECO's last step) is quoted. Run 2 missed the
+power target by 0.02 mW. Variant `powerh` (run 1's placement, the delay
+chains rebuilt at the tree stage, then global and detailed route, ECO and
+`make signoff FLOW_VARIANT=powerh NUM_CORES=14`, 2026-12-28) passed 29
+sign-off checks and failed only `rebuilt` on run 3's committed views, which
+passes with its own views committed (`runs/signoff_powerh.txt`); its
+standard cells come to 20.159 mW over the frames, 11.05% under 1.0, so the
+target is met. Its settings are now the default flow's (commit after
+`4d35189`), but the default flow has not yet run from a clean checkout.
+Release 1.1 itself is one `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`
+from a clean checkout of the final flow, then `signoff run --release`; it
+has not run yet.
 
-| Figure | Release 1.0 (`832fbd6`) | 1.1 flow, run 3 (`7078643`) |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, 29 passed (release run) | 28 passed; `rebuilt` failed on release 1.0's committed views and passed (3 of 3) once run 3's were committed; `record` written, not compared |
-| Setup SS / TT / FF, function | +10.7 / +179.7 / +238.6 ps | +9.9 / +145.6 / +217.8 ps |
-| Hold FF, function / shift (at least +2 ps of its own asked for 1.1) | +0.3 / +6.5 ps | +2.4 / +8.2 ps |
-| Clock port skew SS (limit 50 ps) / clock slew TT (limit 60 ps) | 37.2 / 35.8 ps | 33.1 / 48.1 ps |
-| Power at TT (sign-off) | 43.00 mW | 40.75 mW |
-| Standard cells over the frames (`make idle-ratio`; target at most 20.39 mW) | 22.66 mW | 20.41 mW in run 2 (20.4075; run 3's own idle ratio not finished when this was written): **missed by 0.02 mW** |
-| Idle ratio (limit 15%) | 4.51% | 3.84% (run 2) |
-| Cells / cell area | 66,968 / 8,754.7 um2 | 65,482 / 8,522.5 um2 |
-| Wire | 651 mm | 651.2 mm |
-| SLVT share (limit 32%) / gated flops (at least 95%) | 7.7% / 99.83% | 3.3% (2,146) / 99.83% |
-| Slice registers (within 2 um) | 0.000 um | 0.000 um, none missing |
-| Liberty comparison, scan shift, four-state reset, floorplan checks | pass | pass |
-| Clock network power (`make power-breakdown`) | 5.642 mW | 3.557 mW (run 2) |
-| Hold buffers | 2,310 | 1,101 (run 2) |
+| Figure | Release 1.0 (`832fbd6`) | 1.1 flow, run 3 (`7078643`) | Variant `powerh` (`4d35189`) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 passed (release run) | 28 passed; `rebuilt` failed on release 1.0's committed views and passed (3 of 3) once run 3's were committed; `record` written, not compared | 29 passed; `rebuilt` failed on run 3's views and passed (3 of 3) once powerh's were committed; not recorded |
+| Setup SS / TT / FF, function | +10.7 / +179.7 / +238.6 ps | +9.9 / +145.6 / +217.8 ps | +11.9 / +172.3 / +237.4 ps |
+| Hold FF, function / shift (at least +2 ps of its own asked for 1.1) | +0.3 / +6.5 ps | +2.4 / +8.2 ps | +2.9 / +6.7 ps |
+| Clock port skew SS (limit 50 ps) / clock slew TT (limit 60 ps) | 37.2 / 35.8 ps | 33.1 / 48.1 ps | 27.6 / 46.8 ps |
+| Power at TT (sign-off) | 43.00 mW | 40.75 mW | 40.48 mW |
+| Standard cells over the frames (`make idle-ratio`; target at most 20.39 mW) | 22.66 mW | 20.41 mW in run 2 (20.4075; run 3's own idle ratio not finished when this was written): missed by 0.02 mW | **20.16 mW** (20.1588): met, 11.05% under 1.0 |
+| Idle ratio (limit 15%) | 4.51% | 3.84% (run 2) | 2.63% |
+| Cells / cell area | 66,968 / 8,754.7 um2 | 65,482 / 8,522.5 um2 | 65,291 / 8,487.9 um2 |
+| Wire | 651 mm | 651.2 mm | 644.2 mm |
+| SLVT share (limit 32%) / gated flops (at least 95%) | 7.7% / 99.83% | 3.3% (2,146) / 99.83% | 3.0% (1,987) / 99.83% |
+| Slice registers (within 2 um) | 0.000 um | 0.000 um, none missing | 0.000 um, none missing (run again by hand, see `runs/power.rst`) |
+| Liberty comparison, scan shift, four-state reset, floorplan checks | pass | pass | pass |
+| Clock network power (`make power-breakdown`'s script) | 5.642 mW | 3.557 mW (run 2) | 3.306 mW |
+| Hold buffers | 2,310 | 1,101 (run 2) | 965 |
 
-Layout of run 3: `runs/flow11_run3_final.png` (`make image IMAGE_STAGE=6_final`).
+Layouts: run 3 `runs/flow11_run3_final.png`, variant `powerh`
+`runs/powerh_final.png` (`make image IMAGE_STAGE=6_final`).
 
-Open for release 1.1: the 10% power target (run 2: 20.408 mW, 9.95% under
-1.0; variant `powere` had reached 20.366 mW on the same placement but failed
-the port skew, and the difference is a second route's repeaters and chain
-ends, not a lever); levers left are smaller delay cells in the register
-tree's delay chain (26 BUFx24 spent 0.35 mW at powere's tree stage), a wider
-leakage recovery in the ECO, and clock gates by enable once they route. Then
-one clean-checkout `make signoff` of the final flow and `signoff run
---release`. Records: `runs/power.rst` (breakdown, levers, variants),
+Open for release 1.1: one clean-checkout `make signoff` of the final flow
+(which holds `powerh`'s settings) and `signoff run --release`. Weak points
+of `powerh`'s delay chains: of 12 rebuilt segments, 4 ended 3.2 to 7.4 ps
+early against their old delay (the tree's repair takes that on), and three
+SRAM and bridge gates read 66.8 ps of slew at their clock pins on the
+tree-stage estimate, as before the rebuild. Records: `runs/power.rst` (breakdown, levers, variants),
 `runs/release.rst`.
-Variants tried on the way (`runs/power.rst`): `powerd` (the tree with x8
+Variants tried on the way (`runs/power.rst`): `powerh` (above), `powerd` (the tree with x8
 leaves, 21.431 mW), `powere` (x4 leaves, 20.366 mW, failed the port skew),
 `powerg` (powere with the chain ends on port registers, global route only,
 port registers within -14.8 to +35.7 ps of their mean against powere's
@@ -192,7 +204,7 @@ of `832fbd6`; `runs/release.rst`); run r13 gave every one the same.
 | Gate-level bench | synthesised and final netlists | pass on both, all runs | release 1.0, `832fbd6` |
 | Netlist equivalence | final = synthesised, final = RTL | pass | release 1.0, `832fbd6` |
 | Constraints | sdc, constrained, exceptions | pass | release 1.0, `832fbd6` |
-| Hand-off views | rebuilt views equal the committed ones | pass (the LEF and Liberty committed then were r13's, equal to the release's; the Liberty models committed now are run 3's of the 1.1 flow) | release 1.0, `832fbd6` |
+| Hand-off views | rebuilt views equal the committed ones | pass (the LEF and Liberty committed then were r13's, equal to the release's; the Liberty models committed now are variant `powerh`'s of the 1.1 flow) | release 1.0, `832fbd6` |
 | Hand-off timing models | agree with flat timing port by port within 5 ps (`make liberty-check`) | pass: worst gap 2.35 ps at SS, 1.60 ps at FF (r1: 8.3 ps at `res_tdata[31]`) | `make liberty-check`, release 1.0 |
 | Cell count | planned 100,000 (lock) | 62,486 synthesised, 66,968 placed | release 1.0, `832fbd6` |
 
@@ -203,7 +215,7 @@ abstract LEF (pins on their edges, obstructions on M1 to M7, supply pins on
 M9), Liberty models at SS and FF (each written in a session of its own
 corner, from constraints without the clock port's driving cell), the routed
 netlist, the SPEF and the SDC of each mode. The LEF and both Liberty models
-are committed in `views/` (run 3 of the release 1.1 flow, `make update-views`; release 1.0's were run r13's); how to use them is
+are committed in `views/` (the Liberty models from variant `powerh` of the release 1.1 flow, the LEF unchanged since run 3; release 1.0's were run r13's); how to use them is
 in `doc/integration.rst`.
 
 ## Documents
