@@ -860,7 +860,7 @@ SRAM wrappers 0.214 (0.314), scan ports 0.010 (0.004), shared clock trunk
 data input 77, an SRAM pin 31, another hold buffer 120, other logic 446;
 of the 298 on scan inputs, 281 join two flops of one clock gate.
 
-The base flow takes these settings from commit ``REPLACE_COMMIT`` on
+The base flow takes these settings from commit ``008ac86`` on
 (``flow/config.mk``, CLOCK TREE), with the committed Liberty models
 renewed from this run; release 1.1 itself (one clean-checkout ``make
 signoff`` of that flow, then ``signoff run --release``) has not run yet.

@@ -114,7 +114,7 @@ chains rebuilt at the tree stage, then global and detailed route, ECO and
 sign-off checks and failed only `rebuilt` on run 3's committed views, which
 passes with its own views committed (`runs/signoff_powerh.txt`); its
 standard cells come to 20.159 mW over the frames, 11.05% under 1.0, so the
-target is met. Its settings are now the default flow's (commit after
+target is met. Its settings are now the default flow's (commit `008ac86`, after
 `4d35189`), but the default flow has not yet run from a clean checkout.
 Release 1.1 itself is one `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`
 from a clean checkout of the final flow, then `signoff run --release`; it
