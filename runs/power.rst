@@ -713,8 +713,11 @@ buffer) in series, which toggle with the clock. They delay the register
 trees of ``clk`` (seven in series, about 190 ps) and ``pclk`` (two), and the
 branches of several clock gates (the SRAM gates, ``u_act0``, ``u_core``'s
 array gate and ``u_regs``' two gates). A BUFx24 stage there takes 25 to
-30 ps at SS for about 10.7 uW of internal power at TT; a BUFx2 stage
-between two chain stages about 23 ps.
+30 ps at SS (placement estimate on run 1's tree-stage database, by a script
+run by hand, not committed), and powere's tree-stage breakdown gave the 26
+of them 0.277 mW of internal power at TT, about 10.7 uW each; the same
+script with every chain stage made a BUFx2 read at least 22.8 ps for a
+stage that drives the next.
 
 ``flow/variant_powerh.mk`` (commit ``4d35189``) sets ``DELAY_CHAIN_CELLS``,
 and the tree stage (``flow/post_cts.tcl``, DELAY CHAINS, after the chain
@@ -730,11 +733,12 @@ placement parasitics. The delay counts from the pin that drives the
 chain, since lighter chain inputs make the whole tree earlier.
 
 Run 2026-12-28 on run 1's placement (the base flow's, copied from its
-clone; ``make route FLOW_VARIANT=powerh NUM_CORES=14``); the first attempt
-of the step, stopped in the tree stage, left two segments 25 and 27 ps
-late after strengthening their stages up to BUFx24 (slower than BUFx12f at
-that load), so the step now keeps a change only where it brings the
-segment nearer its delay.
+clone; ``make route FLOW_VARIANT=powerh NUM_CORES=14``). An earlier,
+uncommitted form of the step, stopped in the tree stage, had strengthened
+stages until a segment was no longer late and left two segments 25 and
+27 ps late with BUFx24 stages (slower than BUFx12f at that load); the step
+as committed keeps a change only where it brings the segment nearer its
+delay.
 
 .. list-table:: Tree stage, on the same placement (``make power-breakdown``'s script on ``4_cts.odb`` with placement parasitics and run 2's busy-window activity, 2 threads)
    :header-rows: 1
