@@ -233,12 +233,14 @@ the sign-off command; the own checks, run beside it there, are put at about
 Release 1.1: runs toward it (not yet the release)
 =================================================
 
-Release 1.1 is the flow of ``flow/config.mk`` from commit ``7078643`` on
+Release 1.1 is the flow of ``flow/config.mk`` from commit ``008ac86`` on
 (the release 1.0 flow with the tree, scan order and ECO changes of
-``runs/power.rst``, and each scan chain's ends on port registers). It is not
-yet recorded: no single ``make signoff`` from a clean checkout of the final
-flow has run through. The runs so far, on 2026-12-27, each at
-``NUM_CORES=14``:
+``runs/power.rst``, each scan chain's ends on port registers, and the tree
+builder's delay chains rebuilt from small buffers as in variant powerh).
+Runs 1 to 3 below ran the flow of ``7078643``, without the delay chains.
+It is not yet recorded: no single ``make signoff`` from a clean checkout of
+the final flow has run through. The runs so far, on 2026-12-27 and
+2026-12-28, each at ``NUM_CORES=14``:
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +278,22 @@ flow has run through. The runs so far, on 2026-12-27, each at
        passed 3 of 3 (``runs/signoff_flow11_run3.txt``); the ECO's
        extraction read +9.9 ps setup and +2.4 ps hold, 739 clock network
        cells left out of the recovery, 2,904 cells back to LVT
+   * - powerh
+     - variant powerh (``4d35189``) in the main checkout, its ``build/``
+       holding run 1's results up to placement (copied), ``make route
+       FLOW_VARIANT=powerh NUM_CORES=14`` from 01:12:38 on 2026-12-28, then
+       ``make signoff FLOW_VARIANT=powerh NUM_CORES=14`` from 02:53:23 to
+       04:12:58
+     - 29 sign-off checks passed and ``rebuilt`` failed on run 3's
+       committed Liberty models, and passed 3 of 3 with powerh's
+       (``runs/signoff_powerh.txt``); standard cells 20.159 mW over the
+       frames (``runs/power.rst``); its slice check failed for want of a
+       placement output that had not been copied, and passed once it was
 
 Run 1 and run 2 thus made the clean-checkout database up to the detailed
 route, and the stages after it ran at later commits, so none of the three
-is the one clean-checkout run that the release needs.
+is the one clean-checkout run that the release needs; powerh reused run 1's
+placement and is a variant run, not a release run either.
 
 Stages of run 1 (times UTC, from its log):
 
