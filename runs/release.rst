@@ -295,6 +295,16 @@ route, and the stages after it ran at later commits, so none of the three
 is the one clean-checkout run that the release needs; powerh reused run 1's
 placement and is a variant run, not a release run either.
 
+The default flow with powerh's settings was then run in a fresh clone of
+``169630d`` (``build/`` a link to an empty folder, run 1's results up to
+placement and their stage stamps copied, which make accepted as unchanged):
+``make cts NUM_CORES=14`` from 04:21 to 04:36 UTC on 2026-12-28 and ``make
+route NUM_CORES=14`` from 04:36, stopped in the detailed route at 05:14.
+Every delay-chain, chain-trim, SRAM-clock, scan-end and repair ``final``
+line of its tree stage, and every repair, useful-skew and buffer line of
+its global route (36 min 42 s), equal powerh's; the detailed route and
+later stages of the default flow have not run.
+
 Stages of run 1 (times UTC, from its log):
 
 - Synthesis to placement: 17:50 to 18:37 (the placement equal to release
