@@ -77,8 +77,8 @@ change nothing.
 Power
 -----
 
-Figures of run r13, the signed-off database, from the sign-off command's
-power and IR checks (TT, activity of the sign-off bench over its
+Figures of release 1.1 (its release run, commit ``2dfa429``), from the
+sign-off command's power and IR checks (TT, activity of the sign-off bench over its
 back-to-back frames, extracted parasitics):
 
 .. list-table::
@@ -87,21 +87,21 @@ back-to-back frames, extracted parasitics):
    * - Item
      - Figure
    * - Total over the frames
-     - 43.00 mW
+     - 40.48 mW (release 1.0: 43.00 mW)
    * - of which the ten SRAM macros
-     - 20.05 mW, the fakeram views' stated figures, not a model of a real
+     - 20.04 mW, the fakeram views' stated figures, not a model of a real
        SRAM
    * - of which the clock network
-     - 5.65 mW
+     - 3.31 mW (release 1.0: 5.65 mW)
    * - of which leakage
-     - 1.43 mW at TT
+     - 1.39 mW at TT (release 1.0: 1.43 mW)
    * - Energy of the measured window
-     - 2,534 nJ over 58,931 ns
+     - 2,385 nJ over 58,931 ns
    * - Static IR drop, each rail
-     - 0.93% (6.53 mV), fed from the M9 straps
+     - 0.82% (5.72 mV, VDD), fed from the M9 straps
    * - Idle stretch against full load, standard cells
-     - 4.51% (1.023 mW idle against 22.66 mW over the frames;
-       ``make idle-ratio`` on r13's routed netlist with its SPEF)
+     - 2.63% (0.530 mW idle against 20.16 mW over the frames;
+       ``make idle-ratio`` on release 1.1's routed netlist with its SPEF)
 
 The SRAMs are the kit's fakeram abstractions: their LEF and Liberty give
 pins, blockages, a typical timing view and stated power, and no layout.
@@ -124,11 +124,10 @@ into ``build/views/<variant>/``. It depends on the flow's ``final`` target, so
 ``make signoff`` builds them as well. The LEF and the two Liberty models are
 also committed in ``views/``, and sign-off compares them with the ones just
 built. After a run that changes them, ``make update-views`` copies the new
-ones there, to be committed. The committed Liberty models are those of
-variant powerh of the release 1.1 flow (``runs/power.rst``; copied from its
-build folder as ``make update-views`` does, and compared by sign-off's
-``rebuilt`` check); the LEF is unchanged since run 3; release 1.0's were run r13's, and
-the power and model figures in this note are still r13's. On run r1
+ones there, to be committed. The committed LEF and Liberty models are
+release 1.1's: the release run rebuilt them equal to the committed ones
+(sign-off's ``rebuilt`` check, 3 of 3); release 1.0's are those of commit
+``832fbd6``. On run r1
 the views took 10 to 15 minutes
 with two threads, depending on the load of the machine. The slice placement
 script and its run record are part of the repository itself.
@@ -226,10 +225,10 @@ in the own-check table of the verification note. A model of the other corner
 fails at 195 ports, which shows that the check can fail. The check took 6
 to 9 minutes on run r1, most of it in the two flat sessions.
 
-Worst arc of each group on run r13, whose models are the committed ones, in
-ps (``make liberty-check FLOW_VARIANT=r13``; the flat figures are the
+Worst arc of each group on release 1.1, whose models are the committed ones,
+in ps (``make liberty-check`` in its release run; the flat figures are the
 block's own timing, the gap is model minus flat at the port where the two
-part most):
+part most; release 1.0's worst gaps were 2.35 ps at SS and 1.60 ps at FF):
 
 .. list-table::
    :header-rows: 1
@@ -242,33 +241,33 @@ part most):
      - FF model
      - FF gap
    * - Map setup (``map_*``)
-     - 161.40
-     - 161.52
-     - +2.13
-     - 88.75
-     - 88.86
-     - +1.56
+     - 182.76
+     - 182.87
+     - +1.05
+     - 121.43
+     - 121.53
+     - +0.87
    * - Map hold (``map_*``)
-     - 186.95
-     - 186.55
-     - -2.35
-     - 137.86
-     - 137.68
-     - -1.60
+     - 161.31
+     - 160.92
+     - -1.31
+     - 105.94
+     - 105.48
+     - -0.97
    * - Clock-to-output (``res_*``)
-     - 490.99
-     - 490.48
+     - 498.88
+     - 498.33
      - -1.01
-     - 289.46
-     - 288.99
+     - 279.13
+     - 278.63
      - -0.98
    * - APB setup (``psel``, ``paddr``, ``pwdata``)
-     - 225.03
-     - 226.47
-     - +1.44
-     - 118.87
-     - 119.87
-     - +1.00
+     - 243.52
+     - 244.97
+     - +1.45
+     - 128.96
+     - 129.97
+     - +1.01
 
 Both models pass within the 5 ps tolerance. On r1 the check had failed at
 ``res_tdata[25]`` to ``res_tdata[31]``, whose model clock-to-output was early

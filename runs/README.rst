@@ -379,10 +379,18 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 40.48 mW; 8,487.9 um2; SLVT 3.0%; port skew 27.6 ps; standard cells 20.159 mW over the frames; detailed route 50 min, 0 violations
      - 65,291
+   * - release 1.1: make signoff from a clean checkout of 2dfa429 (14 threads), then signoff run --release
+     - SIGNOFF PASS, 29 passed; --release 30 passed; runs/release.rst, runs/release_1.1.txt
+     - +11.9 SS, +172.3 TT, +237.4 FF; every stage's output equal to powerh's
+     - 0.0
+     - +2.9 FF function, +6.7 FF shift
+     - 0
+     - 40.48 mW; standard cells 20.159 mW over the frames (11.05% under 1.0); 8,487.9 um2; SLVT 3.0%; port skew 27.6 ps; detailed route 1 h 10 min, 0 violations
+     - 65,291
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
 
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
-:doc:`eco`, :doc:`slices` and :doc:`release`.
+:doc:`eco`, :doc:`slices`, :doc:`power` and :doc:`release`.

@@ -233,6 +233,136 @@ The three largest items that the flow or the synthesis can change:
    (1.29 mW): the placement's repair buffers on the long nets between the
    slices and the units that feed them.
 
+Release 1.1
+-----------
+
+Run: ``make power-breakdown`` on release 1.1's database, in the clone of
+the release run (clean-checkout ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` of ``2dfa429``, 2026-12-28; ``runs/release.rst``),
+on the busy-window SAIF that that run's ``make idle-ratio`` had simulated
+on its routed netlist: the same script, window and activity source as
+release 1.0's table above. Standard cells 20.159 mW, the same figure as
+``make idle-ratio`` in the release run (20.1588 mW), **11.05% under release
+1.0's 22.662 mW: the target (at least 10%, at most 20.39 mW) is met with
+0.23 mW to spare**. The SRAM macros add 6.144 mW in OpenSTA, as in 1.0; the
+sign-off command's power falls from 43.00 to 40.48 mW. The table equals
+variant powerh's line for line (``diff`` of the two tables but for the
+first line's path).
+
+By kind (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Clock network
+     - 5.642 (723 cells)
+     - 3.306 (740 cells)
+     - -2.336
+   * - Flop clock pins
+     - 4.579 (6,613 flops)
+     - 4.579 (6,613 flops)
+     - 0.000
+   * - Flops, rest
+     - 1.909
+     - 1.909
+     - 0.000
+   * - Combinational logic
+     - 7.330 (51,245)
+     - 7.238 (51,244)
+     - -0.092
+   * - Hold buffers
+     - 0.043 (2,310)
+     - 0.020 (965)
+     - -0.023
+   * - Repeaters
+     - 3.016 (6,077)
+     - 3.003 (5,729)
+     - -0.013
+   * - Leakage
+     - 0.145 (66,968 cells)
+     - 0.104 (65,291 cells)
+     - -0.041
+   * - Standard cells
+     - 22.663
+     - 20.159
+     - -2.504 (-11.05%)
+
+By unit (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0
+     - Release 1.1
+     - of which clock network in 1.1 (1.0)
+   * - Array columns
+     - 11.764
+     - 11.176
+     - 1.004 (1.487)
+   * - Requantizer
+     - 4.431
+     - 4.008
+     - 0.585 (0.986)
+   * - GRU
+     - 0.178
+     - 0.158
+     - 0.061 (0.074)
+   * - Fetch and sequencer
+     - 4.016
+     - 3.419
+     - 1.036 (1.618)
+   * - Stream units
+     - 0.790
+     - 0.628
+     - 0.255 (0.418)
+   * - Registers and bridge
+     - 0.363
+     - 0.329
+     - 0.037 (0.052)
+   * - SRAM wrappers
+     - 0.370
+     - 0.214
+     - 0.110 (0.266)
+   * - Scan ports
+     - 0.004
+     - 0.010
+     - 0.000 (0.000)
+   * - Clock trunk (shared)
+     - 0.745 (316 cells)
+     - 0.218 (26 cells)
+     - 0.218 (0.742)
+   * - No loads
+     - 0.001 (204 cells)
+     - none
+     - 
+
+Hold buffers by what they drive (1.0 in brackets): a scan input 298 (897),
+a flop's data input 77 (90), an SRAM pin 31 (117), another hold buffer 120
+(548), other logic 446 (714); of the 298 on scan inputs, 281 join two flops
+of one clock gate (887), 13 flops of two gates (1) and 4 start at no flop
+(9). The scan order after the tree took the hold buffers from 2,310 to 965.
+
+What moved it: the clock network, 2.34 of the 2.50 mW (smaller tree
+buffers, no dummy loads, the delay chains rebuilt from small buffers, and
+the shared trunk from 316 cells to 26); the rest is combinational logic
+(-0.09 mW), leakage (-0.04 mW, SLVT cells back to LVT in the ECO: 3.0%
+SLVT against 7.7%), and hold buffers and repeaters (-0.04 mW together). The flops' own power (clock pins
+4.579 mW, data 1.909 mW) did not move: no lever of this release changes
+how often a flop is clocked, which is what the clock gates by enable of
+variants gating and gating32 (below) would do.
+
+Release 1.0's worst setup path (``u_regs.stage_addr_q[14]`` to
+``u_regs.access_rdata[16]``, +10.7 ps at SS) moved by one bit: release
+1.1's worst at SS is ``u_regs.stage_addr_q[13]`` to
+``u_regs.access_rdata[16]`` at +11.9 ps (sign-off's ``slack``), the same
+register-read path, not the array. At TT the worst starts at the SRAM
+(``u_wmem0.u_sram/rd_out[16]`` to ``u_regs.access_rdata[16]``, +172.3 ps).
+
 Release 1.1 flow (default from ``7078643``), run 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -866,8 +996,9 @@ of the 298 on scan inputs, 281 join two flops of one clock gate.
 
 The base flow takes these settings from commit ``008ac86`` on
 (``flow/config.mk``, CLOCK TREE), with the committed Liberty models
-renewed from this run; release 1.1 itself (one clean-checkout ``make
-signoff`` of that flow, then ``signoff run --release``) has not run yet.
+renewed from this run; release 1.1 (the clean-checkout ``make signoff`` of
+``2dfa429``, section "Release 1.1" above) repeats this run's database and
+figures.
 
 Variant gating: clock gates by enable, stopped at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -230,17 +230,215 @@ would have taken an estimated 2 h 10 min after the views (r13: 29 min for
 the sign-off command; the own checks, run beside it there, are put at about
 100 min in a row, 41 min of it the idle ratio's model build at 2 jobs).
 
-Release 1.1: runs toward it (not yet the release)
-=================================================
+Release 1.1
+===========
+
+Release 1.1 is one ``make signoff`` from a clean checkout with ``build/``
+empty, at a pinned thread count, of the flow that takes power and area out
+of release 1.0 at the same clock, outline, pins, SRAMs and function
+(``runs/power.rst``). It was made from commit ``2dfa429`` and gives SIGNOFF
+PASS, every own check passing, the release bars passing, and standard cells
+at 20.159 mW over the frames, 11.05% under release 1.0's 22.662 mW (the
+target was at most 20.39 mW).
+
+Release run
+-----------
+
+Started on 2026-12-28 at 05:40:09 UTC from a fresh ``git clone`` of commit
+``2dfa429``, with ``build/`` a link to an empty folder::
+
+   make signoff NUM_CORES=14 SIGNOFF_ARGS=--record
+
+No other flow or sign-off job ran on the machine until its sign-off run had
+ended. Verdict of its sign-off run (``build/flow/signoff_base.log``)::
+
+   SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The make target ended at 09:47:56 with exit status 0: 4 h 7 min 47 s in
+all. Its own checks (``own-checks``, ``clock-report``, ``clock-layers``,
+``xcheck``, ``check-floorplan`` and, through the views, ``liberty-check``)
+all passed, and ``make slice-share slice-image``, ``make power-breakdown``
+and ``make image IMAGE_STAGE=6_final`` on the same database afterwards gave
+the region share, the breakdown in ``runs/power.rst`` and
+``runs/release_1.1_final.png``. The whole log was kept outside the checkout
+and is not committed; the lines quoted here and in ``runs/release_1.1.txt``
+are from it.
+
+Every stage's output was compared with variant powerh's (``runs/power.rst``:
+the same flow settings in a variant, run 1's placement copied, 2026-12-28),
+whose database is the one the power target was first met on:
+
+.. list-table:: Stages (times UTC, from the results' file times and the logs)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Compared with variant powerh
+   * - Synthesis
+     - 05:40 to 05:43:59 (Yosys 3 min 40 s)
+     - ``1_2_yosys.v`` byte-identical (``cmp``), as release 1.0's
+   * - Floorplan
+     - to 05:46:11
+     - 
+   * - Placement with the slice script
+     - to 05:59:58 (global placement 6 min 40 s)
+     - ``3_place.odb`` and ``slice_sites.txt`` byte-identical (1,536
+       registers)
+   * - Clock tree
+     - to 06:20:45 (18 min 43 s in OpenROAD)
+     - the log equal but for the lines of elapsed seconds: every delay
+       chain, SRAM clock, scan-end and repair line the same; 852 hold
+       buffers
+   * - Global route
+     - to 07:08:44 (47 min 59 s)
+     - the log equal but for elapsed seconds and paths: WNS +3.785 ps
+       after repair at ``u_core.u_requant.partial_high_q[40]``, 113 hold
+       buffers
+   * - Detailed route (14 threads)
+     - to 08:18:31 (1 h 9 min 50 s), peak 26,084,924 KB
+     - 21,466, 2,776, 2,086, 50, 7, 7 and 0 violations after passes 0 to 6,
+       as powerh's (there 49 min 57 s)
+   * - ECO: swap step, route step, leakage recovery
+     - 08:19:03 to 08:39:59
+     - the logs equal but for paths: 11 swaps and no miss left, so no
+       routing changed and no second detailed route; 2,678 cells back to
+       LVT in the recovery, no slew or capacitance miss after it
+   * - Fill, final report, GDS
+     - to 08:40:44
+     - ``6_final.v`` and ``6_final.def`` byte-identical
+   * - Views
+     - to 08:50:23
+     - the LEF and both Liberty models equal the committed ones (sign-off
+       item ``rebuilt``, 3 of 3)
+   * - Sign-off command, with ``--record``
+     - from 08:50 to 09:14:41 (about 24 min)
+     - SIGNOFF PASS, 29 passed; ``runs/signoff.csv`` rewritten with release
+       1.1's figures (the clone's only change), which are powerh's
+   * - Own checks, 4 at a time beside it
+     - 08:50 to 09:47:56 (the idle ratio last; from 09:18 the release-bar
+       run below ran beside them)
+     - all pass (table below)
+
+The release thus repeats variant powerh through every stage, at the same
+thread count, from a clean checkout.
+
+Figures beside release 1.0
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``832fbd6``)
+     - Release 1.1 (``2dfa429``)
+   * - Setup SS / TT / FF, function
+     - +10.651 / +179.71 / +238.60 ps (worst at SS:
+       ``u_regs.stage_addr_q[14]`` to ``u_regs.access_rdata[16]``)
+     - +11.922 / +172.30 / +237.42 ps (worst at SS:
+       ``u_regs.stage_addr_q[13]`` to ``u_regs.access_rdata[16]``)
+   * - Shift mode setup, SS
+     - +5.561 ns
+     - +5.553 ns
+   * - Hold, worst
+     - +0.276 ps FF function (``u_map1.u_sram/addr_in[6]``), +6.5 ps FF
+       shift (``paddr[4]``)
+     - +2.931 ps FF function (``u_core.u_requant.wr_data[61]`` to
+       ``u_act1.u_sram/wd_in[61]``), +6.734 ps FF shift (``paddr[6]``)
+   * - Clock port skew at SS / clock slew at TT
+     - 37.241 ps (``u_unpack.valid_seen_q``) / 35.773 ps
+       (``u_core.u_gru.slot_q[0]``)
+     - 27.599 ps / 46.825 ps (both ``u_unpack.map_error``)
+   * - Worst signal slew (SS / FF)
+     - 259.9 / 263.5 ps, 0 pins over
+     - 293.3 (``_094118_/A2``) / 295.3 ps (``_094060_/A``), 0 pins over
+   * - Power at TT / static IR drop
+     - 42.996 mW / 0.932% (6.53 mV, VSS)
+     - 40.476 mW / 0.817% (5.72 mV, VDD)
+   * - Power at TT by group (sign-off): macros, clock, sequential,
+       combinational, leakage
+     - 20.05, 5.65, -, -, 1.43 mW
+     - 20.04, 3.31, 6.50, 10.62, 1.39 mW; 2,385 nJ over the 58,931 ns
+       window (1.0: 2,534 nJ)
+   * - Standard cells over the frames (``make idle-ratio``)
+     - 22.6620 mW
+     - 20.1588 mW, 11.05% lower (target: at least 10%, at most 20.39 mW)
+   * - Idle ratio
+     - 4.51% (1.0229 mW idle)
+     - 2.63% (0.5297 mW idle)
+   * - Cells synthesised / placed / cell area
+     - 62,486 / 66,968 / 8,754.7 um2
+     - 62,486 / 65,291 / 8,487.9 um2
+   * - Wire / vias
+     - 651,218 um / 722,508
+     - 644,208 um / 713,760
+   * - DRC, routing, LVS, gatesim, equiv, rtl, coverage, mutants
+     - pass; 99.39% lines, 98.99% branches; 28 of 30, 19 of 20
+     - the same
+   * - SLVT share / gated flops
+     - 7.7% (5,188 of 66,968) / 99.83% (6,602 of 6,613)
+     - 3.0% (1,987 of 65,291) / 99.83% (6,602 of 6,613)
+   * - Slice placement
+     - 1,536 registers, 0.000 um, 0 missing
+     - 1,536 registers, 0.000 um, 0 missing
+   * - Clock report, ``clk`` at SS (FF)
+     - mean 286.3, skew 124.5 ps (191.8, 81.5); port register +37.2 ps
+     - mean 257.7, skew 139.2 ps (160.9, 89.0); port register +27.6 ps
+   * - Clock wire layers
+     - 13.3 mm: M2 30.7%, M3 26.6%, M4 30.0%, M5 12.1%, M6 0.6%
+     - 14.6 mm: M2 30.5%, M3 23.0%, M4 33.0%, M5 12.7%, M6 0.6%, M7 0.2%
+   * - Liberty against the flat block
+     - 2.35 ps SS (``map_tlast`` hold), 1.60 ps FF
+     - 1.45 ps SS (``psel``, APB setup), 1.01 ps FF
+   * - Array logic inside its region
+     - 86.4% of cells (20,817 of 24,088), 88.6% of area
+     - 86.5% of cells (20,879 of 24,137), 88.7% of area (2,674.5 of
+       3,016.7 um2)
+   * - Scan, four-state reset, floorplan checks
+     - pass (8 chains; XCHECK PASS; utilisation 52.7%, aspect 1.999)
+     - pass (8 chains; XCHECK PASS; utilisation 52.7%, aspect 1.999)
+
+Release bars
+------------
+
+With nothing open (``signoff/pending`` empty), the release run was
+followed in the same clone, on the same database, by::
+
+   signoff run signoff/balclutha_npu.toml -D variant=base --release --out build/signoff/release
+
+from 09:18:12 to 09:39:08 UTC (exit 0), beside the own checks, whose last
+line is::
+
+   SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Under ``--release`` the ``record`` check compares the figures with the
+``runs/signoff.csv`` that the release run had just written, and passed, 22
+of 22 items.
+
+What the release does not show
+------------------------------
+
+- The release run and variant powerh ran on one machine at the same thread
+  count; the flow was not run on another host or another version of the
+  tools. Detailed routing took 1 h 10 min here against 50 min for powerh,
+  with the same passes and counts.
+- The weak points listed in the README stand: four delay-chain segments
+  3.2 to 7.4 ps early, three gates' 66.8 ps clock slew estimate at the tree
+  stage, less signal slew margin after the leakage recovery (295.3 ps at FF
+  against a limit of 320 ps), and CI over its 20-minute aim.
+- ``rtl`` (final netlist against the RTL) rests 2 of 21,918 compare points
+  on 20,000 random cycles, as in release 1.0.
+
+Runs toward release 1.1
+=======================
 
 Release 1.1 is the flow of ``flow/config.mk`` from commit ``008ac86`` on
 (the release 1.0 flow with the tree, scan order and ECO changes of
 ``runs/power.rst``, each scan chain's ends on port registers, and the tree
 builder's delay chains rebuilt from small buffers as in variant powerh).
 Runs 1 to 3 below ran the flow of ``7078643``, without the delay chains.
-It is not yet recorded: no single ``make signoff`` from a clean checkout of
-the final flow has run through. The runs so far, on 2026-12-27 and
-2026-12-28, each at ``NUM_CORES=14``:
+Before the release run above, no single ``make signoff`` from a clean
+checkout of the final flow had run through. The runs before it, on
+2026-12-27 and 2026-12-28, each at ``NUM_CORES=14``:
 
 .. list-table::
    :header-rows: 1
