@@ -306,6 +306,65 @@ the frame's first weight read waits until that access has released the weight
 memory, and a descriptor write taken before the lock is seen by the frame.
 Register accesses other than these are never refused for a frame.
 
+Map overrun (release 1.2.1)
+---------------------------
+
+Release 1.2.1 lets software learn that the engine has held the map stream
+back, that is, fallen behind the frames. It changes two registers and
+nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0010
+     - IRQ_STATUS
+     - W1C
+     - 0
+     - [0] FRAME_DONE, [1] MAP_ERROR, [2] DESC_ERROR, [3] OVERRUN
+   * - 0x0014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [3:0] as IRQ_STATUS
+
+``map_tready`` is a flip-flop output, so the hold reaches it one cycle late.
+A cycle is held when ``map_tvalid`` is high and ``map_tready`` is low because,
+in the cycle before, the next beat to be taken was the 384th of a map,
+CTRL.ENABLE was set and the frame was locked. IRQ_STATUS.OVERRUN is set at
+the end of every held cycle. A cycle in which ``map_tready`` is low for any
+other reason is not held. That covers the cycles in which the unpacker wakes
+after a cycle without ``map_tvalid``, and every cycle while a reset is
+applied.
+
+The outcome where the event meets another change:
+
+* A long hold sets the bit at the end of its first held cycle, and every
+  later held cycle sets it again.
+* A W1C write of bit 3 that takes effect at the end of a held cycle leaves it
+  set, so the bit cannot be cleared while the hold lasts.
+* The last held cycle is the one before ``map_tready`` rises. A W1C at the end
+  of that cycle leaves the bit set. A W1C at the end of the cycle in which
+  the 384th beat is transferred clears it, because that cycle is not held.
+* If CTRL.ENABLE is cleared during a hold, every cycle up to and including
+  the first one in which ENABLE reads clear is held. The beat is then taken
+  and dropped as described under Map stream.
+* A map taken while CTRL.ENABLE is clear is never held and never sets the
+  bit. Neither does a 384th beat that finds the engine idle.
+* A sender may pause before it offers the 384th beat. Cycles without
+  ``map_tvalid`` are not held, and held cycles start again when the beat is
+  offered while the frame is still locked.
+* ``rst_n`` clears the bit, and no cycle is held while the reset is applied.
+  The reset abandons a map that is partly received, so the first beat after
+  the reset is beat 0 of a new map and the first cycle after the reset is
+  never held, even if ``map_tvalid`` stayed high throughout.
+* IRQ_ENABLE[3] enables the bit into ``irq`` with the rule of the other bits:
+  ``irq`` follows a change of either within two ``clk`` cycles.
+
 Memories and layouts
 --------------------
 

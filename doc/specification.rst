@@ -470,6 +470,101 @@ dropped. At ten columns the weight word and the requantizer stay 256 bits
 wide, so the two extra columns synthesise away and that count is not
 meaningful.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layers carry spare cells, so that a functional
+change after tape-out can be made in the metal layers alone. A cluster holds
+the cells below. ASAP7 has no two-input multiplexer, so a multiplexer is an
+AO22 with one inverter for its select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - Scan flop, the design's own register cell
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Any small function
+   * - ``INVx2``
+     - 2
+     - Inversion, a multiplexer's select
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - AND-OR and OR-AND
+   * - ``AO22x1``
+     - 2
+     - Multiplexer with an inverter, or AND-OR of two terms
+   * - ``XOR2x1``
+     - 1
+     - Compare, toggle
+   * - ``BUFx2``, ``BUFx4f``
+     - 1 each
+     - Repair of a new or longer net
+   * - ``TIELOx1``
+     - 1
+     - Holds every input of the cluster low
+   * - ``TIEHIx1``
+     - 1
+     - Spare constant 1, output open
+
+A cluster is 16 cells and 2.08 um2, so 40 clusters add 83 um2, about 1% of
+the 8,488 um2 of standard cells in release 1.1. They are placed by
+``flow/spares.tcl`` after global placement, before the scan chains are
+stitched:
+
+* The logic region above the macro band and in the channels is cut into
+  bins of about 27 x 15 um. A bin's weight is the standard-cell area placed
+  in it, doubled where most of its flops belong to ``u_regs``, ``u_seq``,
+  ``u_fetch``, ``u_unpack`` or ``u_bridge``, because a change is likeliest in
+  the control units. The 40 clusters are shared out over the bins by
+  weight (largest remainder), and each goes to the area-weighted centre of
+  its bin's cells.
+* No cluster lies within 3 um of a slice site, so that legalization never
+  moves a slice register for a spare.
+* Every input of a gate and every flop's D input is tied to the cluster's
+  TIELO cell. Outputs are open. The gates and tie cells are dont_touch, so
+  that repair and the Vt swaps leave them alone.
+* The flops are not dont_touch, because the tree builder must move them onto
+  its leaves. Each is connected to the gated clock that most of the eight
+  functional flops nearest to it use, so it is clocked whenever its
+  neighbours' unit is, costs no power while that unit is idle, and a change
+  that adds state to that unit finds a flop on the right clock. Scan
+  stitching then takes the spares into the chains with the other flops, so a
+  spare that is used keeps its place in a chain.
+
+A later change uses them as follows. Its logic is mapped onto spare cell
+types, each new gate or register goes to the nearest free spare of its type,
+the spare's inputs are taken off the tie net and its output joins the new
+net, and only the changed nets are routed. The cells and their places stay
+as they are.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds IRQ_STATUS.OVERRUN (``doc/interface.rst``, Map overrun)
+as a change in the metal layers of release 1.2 alone. Its RTL, model and
+test changes are a patch in ``eco/`` that make applies to a copy of the
+sources. The base keeps its RTL, scripts and database.
+
+* ``u_unpack`` gets one flop that records that ``map_tready`` is low for the
+  hold, loaded from the hold decision that already sets ``map_tready``. The
+  event is that flop AND ``map_tvalid``. The unpacker's gate enable gets the
+  flop too, so that the flag follows the frame lock while a sender pauses.
+* ``u_regs`` gets IRQ_STATUS[3] and IRQ_ENABLE[3], one more term in ``irq``
+  and in the two read-back words, and the event in its gate enable, because
+  the status register must be clocked in the cycle of the event.
+
+That is three flops and a few gates, taken from the spare clusters nearest
+to the two units. The netlist change is derived from the synthesis of the
+patched RTL by script, mapped onto spare cells and routed in metal, and
+release 1.2.1 has its own sign-off configuration whose frozen table holds
+the base layers, pins, outline, ports and clock tree of release 1.2.
+
 Sign-off
 --------
 
