@@ -5,6 +5,13 @@ set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# CLOCK TRANSITION
+# Registers' clock pins must slew within 60 ps at TT. The same limit holds
+# at every pin of the tree at every corner, so the tree is built to meet it
+# at SS (flow/pre_cts.tcl and flow/post_cts.tcl read clock_max_transition).
+set clock_max_transition 60
+set_max_transition -clock_path $clock_max_transition [get_clocks {clk pclk}]
+
 # The fakeram views are typical only, so their own delays take 10% either way
 # in place of the 5% above.
 set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram_256x64 */fakeram7_128x64}]

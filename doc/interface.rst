@@ -332,38 +332,55 @@ nothing else.
      - 0
      - [3:0] as IRQ_STATUS
 
-``map_tready`` is a flip-flop output, so the hold reaches it one cycle late.
-A cycle is held when ``map_tvalid`` is high and ``map_tready`` is low because,
-in the cycle before, the next beat to be taken was the 384th of a map,
-CTRL.ENABLE was set and the frame was locked. IRQ_STATUS.OVERRUN is set at
-the end of every held cycle. A cycle in which ``map_tready`` is low for any
-other reason is not held. That covers the cycles in which the unpacker wakes
-after a cycle without ``map_tvalid``, and every cycle while a reset is
-applied.
+The hold decision is made in each cycle for the cycle that follows, and
+``map_tready`` and a hold flag in the unpacker are both loaded from it. It
+is set when the next beat to be taken, counting a beat transferred at that
+edge, is the 384th of a map that is not being discarded, CTRL.ENABLE is set
+and the frame is locked. From the transfer of beat 382 until the 384th beat
+is transferred, the unpacker is clocked in every cycle, so the flag always
+holds the decision of the cycle before. A cycle is held when ``map_tvalid``
+is high and the flag is set. The flag never raises ``map_tready``, which
+still rises only in the cycle after the unpacker wakes.
+
+The unpacker records each held cycle in a flop, and IRQ_STATUS.OVERRUN is
+set at the end of the cycle after it, as MAP_ERROR is one cycle after the
+beat that causes it. Below, the event of a held cycle ``c`` is the edge at
+the end of cycle ``c + 1``. A cycle in which ``map_tready`` is low for any
+other reason is not held, for example while the unpacker wakes after cycles
+without ``map_tvalid`` with the frame unlocked, or while a reset is applied.
 
 The outcome where the event meets another change:
 
-* A long hold sets the bit at the end of its first held cycle, and every
-  later held cycle sets it again.
-* A W1C write of bit 3 that takes effect at the end of a held cycle leaves it
-  set, so the bit cannot be cleared while the hold lasts.
-* The last held cycle is the one before ``map_tready`` rises. A W1C at the end
-  of that cycle leaves the bit set. A W1C at the end of the cycle in which
-  the 384th beat is transferred clears it, because that cycle is not held.
+* In a stream without gaps, beat 383 is offered in the cycle after beat 382
+  is transferred. If the frame is locked then, that cycle is held. A hold of
+  one cycle sets the bit once.
+* A long hold sets the bit at its first event, and every later held cycle
+  sets it again.
+* A W1C write of bit 3 that takes effect at an event edge leaves it set, so
+  the bit cannot be cleared until one cycle after the last held cycle.
+* The last held cycle is the one before ``map_tready`` rises, which is the
+  first cycle in which the frame is no longer locked. Its event is the edge
+  at which the 384th beat is transferred. A W1C at that edge leaves the bit
+  set, and a W1C at any later edge clears it.
 * If CTRL.ENABLE is cleared during a hold, every cycle up to and including
   the first one in which ENABLE reads clear is held. The beat is then taken
-  and dropped as described under Map stream.
-* A map taken while CTRL.ENABLE is clear is never held and never sets the
-  bit. Neither does a 384th beat that finds the engine idle.
-* A sender may pause before it offers the 384th beat. Cycles without
-  ``map_tvalid`` are not held, and held cycles start again when the beat is
-  offered while the frame is still locked.
-* ``rst_n`` clears the bit, and no cycle is held while the reset is applied.
-  The reset abandons a map that is partly received, so the first beat after
-  the reset is beat 0 of a new map and the first cycle after the reset is
-  never held, even if ``map_tvalid`` stayed high throughout.
-* IRQ_ENABLE[3] enables the bit into ``irq`` with the rule of the other bits:
-  ``irq`` follows a change of either within two ``clk`` cycles.
+  and dropped as described under Map stream. A 384th beat that is offered
+  while ENABLE reads clear is never held and never sets the bit. Neither is
+  one that finds the frame unlocked.
+* A sender may pause after beat 382. The flag follows the frame lock and
+  CTRL.ENABLE during the pause, cycles without ``map_tvalid`` are not held,
+  and held cycles start in the first cycle in which the 384th beat is
+  offered while the decision of the cycle before is set, whether or not
+  ``map_tready`` is also low for the wake.
+* ``rst_n`` clears the bit, the flag and the event flop, and no cycle is held
+  while the reset is applied. The reset abandons a map that is partly
+  received, so the first beat after the reset is beat 0 of a new map and no
+  cycle is held in the first 383 beats after it, even if ``map_tvalid``
+  stayed high throughout.
+* IRQ_ENABLE[3] enables the bit into ``irq`` with the rule of the other bits.
+  ``irq`` is loaded from the next value of IRQ_STATUS and IRQ_ENABLE, in
+  the same edge as the bit, so it rises at the event edge when the enable is
+  set, and otherwise follows a change of either within two ``clk`` cycles.
 
 Memories and layouts
 --------------------

@@ -512,36 +512,46 @@ AO22 with one inverter for its select.
      - 1
      - Spare constant 1, output open
 
-A cluster is 16 cells and 2.08 um2, so 40 clusters add 83 um2, about 1% of
-the 8,488 um2 of standard cells in release 1.1. They are placed by
-``flow/spares.tcl`` after global placement, before the scan chains are
-stitched:
+A cluster is 17 cells on 7.78 um of row, 2.100 um2, so 40 clusters add
+84.0 um2, 0.99% of the 8,488 um2 of standard cells in release 1.1. They are
+placed by ``flow/spares.tcl`` after global placement, before the scan chains
+are stitched:
 
-* The logic region above the macro band and in the channels is cut into
-  bins of about 27 x 15 um. A bin's weight is the standard-cell area placed
-  in it, doubled where most of its flops belong to ``u_regs``, ``u_seq``,
-  ``u_fetch``, ``u_unpack`` or ``u_bridge``, because a change is likeliest in
-  the control units. The 40 clusters are shared out over the bins by
-  weight (largest remainder), and each goes to the area-weighted centre of
-  its bin's cells.
-* No cluster lies within 3 um of a slice site, so that legalization never
-  moves a slice register for a spare.
-* Every input of a gate and every flop's D input is tied to the cluster's
-  TIELO cell. Outputs are open. The gates and tie cells are dont_touch, so
+* Each control unit (``u_regs``, ``u_seq``, ``u_fetch``, ``u_unpack``,
+  ``u_bridge``) gets one cluster first, at the centre of its flops.
+* The other 35 are shared out over bins of about 27 x 15 um by weight
+  (largest remainder). A bin's weight is the standard-cell area placed in
+  it, doubled where most of its flops belong to a control unit, because a
+  change is likeliest there. A bin with n clusters is cut into n strips of
+  equal cell area from west to east, and each cluster goes to the cell of
+  its strip nearest the strip's area-weighted centre.
+* A cluster takes a square of 3 x 3 um (three rows). The square must lie in
+  the core, clear of every macro halo and at least 3 um from every slice
+  register, so that legalization never moves a slice register for a spare.
+  Where no cell of the strip has such a spot (among the slices), the cluster
+  goes to the free spot nearest the centre. The channels between macros,
+  4.3 to 8.4 um wide less their 2 um halos, hold no cluster.
+* Every gate input and every flop's D input is tied to the cluster's TIELO
+  cell. Gate outputs are open, and each flop's QN drives the next scan input
+  once the chains are stitched. The gates and tie cells are dont_touch, so
   that repair and the Vt swaps leave them alone.
 * The flops are not dont_touch, because the tree builder must move them onto
-  its leaves. Each is connected to the gated clock that most of the eight
-  functional flops nearest to it use, so it is clocked whenever its
-  neighbours' unit is, costs no power while that unit is idle, and a change
-  that adds state to that unit finds a flop on the right clock. Scan
-  stitching then takes the spares into the chains with the other flops, so a
-  spare that is used keeps its place in a chain.
+  its leaves. A unit's main clock is the gated clock of most of its flops
+  (for ``u_regs`` its register gate, not the weight-staging gate). A
+  cluster's flops join the main clock of its control unit, or else of the
+  unit that owns most of the eight functional flops nearest to it. They are
+  therefore clocked whenever that unit is, cost no power while it is idle,
+  and a change that adds state to it finds flops on the right clock. Scan
+  stitching then takes them into the chains, so a used spare keeps its
+  place in a chain.
 
-A later change uses them as follows. Its logic is mapped onto spare cell
+A later change uses them as follows. Its logic is mapped onto the spare cell
 types, each new gate or register goes to the nearest free spare of its type,
 the spare's inputs are taken off the tie net and its output joins the new
 net, and only the changed nets are routed. The cells and their places stay
-as they are.
+as they are. The scan flop has only an inverted output, so a new register
+stores the inverse of its next state, which the mapped logic absorbs or an
+inverter supplies.
 
 Release 1.2.1
 -------------
@@ -551,18 +561,29 @@ as a change in the metal layers of release 1.2 alone. Its RTL, model and
 test changes are a patch in ``eco/`` that make applies to a copy of the
 sources. The base keeps its RTL, scripts and database.
 
-* ``u_unpack`` gets one flop that records that ``map_tready`` is low for the
-  hold, loaded from the hold decision that already sets ``map_tready``. The
-  event is that flop AND ``map_tvalid``. The unpacker's gate enable gets the
-  flop too, so that the flag follows the frame lock while a sender pauses.
+* ``u_unpack`` gets a hold flag, loaded from the hold decision that already
+  sets ``map_tready``, and an event flop loaded with the flag AND
+  ``map_tvalid``. Its gate enable gets one term, the wait for the 384th
+  beat (the beat count at 383), so that the flag follows the lock through a
+  pause. The event reaches ``u_regs`` from a flop, so no new path starts at
+  a port.
 * ``u_regs`` gets IRQ_STATUS[3] and IRQ_ENABLE[3], one more term in ``irq``
   and in the two read-back words, and the event in its gate enable, because
-  the status register must be clocked in the cycle of the event.
+  the status register must be clocked in the cycle of the event. ``irq`` is
+  loaded from the next value of status and enable, so the same edge clocks
+  it.
 
-That is three flops and a few gates, taken from the spare clusters nearest
-to the two units. The netlist change is derived from the synthesis of the
-patched RTL by script, mapped onto spare cells and routed in metal, and
-release 1.2.1 has its own sign-off configuration whose frozen table holds
+That is four flops (two on each unit's gate) and, by estimate, 16 to 20
+gates, about three clusters. The netlist change is derived by script from
+the synthesis of the patched RTL: nets of the base netlist that compute a
+signal the change needs (found by their function, since flat synthesis keeps
+few names) are tapped, the remaining logic is mapped onto spare cell types
+and placed on the nearest free spares, and only the new connections are
+routed. The ECO of release 1.2.1 makes no Vt swap, resize or legalization,
+because each would change the base layers. A new path that misses setup at
+SS or hold at FF with its 2 ps margin can be mended only with spare buffers.
+All new paths run from flop to flop inside or between the two units.
+Release 1.2.1 has its own sign-off configuration whose frozen table holds
 the base layers, pins, outline, ports and clock tree of release 1.2.
 
 Sign-off

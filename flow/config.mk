@@ -51,7 +51,18 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Spare cells: 40 clusters of the mix below (count after each cell), about
+# 1% of the cell area, in bins of 27 x 15 um weighted by cell area, doubled
+# where the control units' flops are most (flow/spares.tcl)
+export SPARE_CLUSTERS = 40
+export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 \
+  AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 \
+  BUFx2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1
+export SPARE_BIN_UM = 27 15
+export SPARE_CLUSTER_UM = 3
+export SPARE_SLICE_CLEARANCE = 3
+export SPARE_CONTROL_UNITS = u_regs u_core.u_seq u_core.u_fetch u_unpack u_bridge
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 # Global placement leaves some cells over the 84 um tall macro band, which the
@@ -65,9 +76,12 @@ export RESET_PORTS = rst_n presetn
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
-export SRAM_GATE_MAX_SLEW = 80
 export SRAM_GATE_MAX_DISTANCE = 80
 export CLOCK_SINK_MAX_DISTANCE = 50
+# Tree cells resized for the clock transition limit, smallest first
+export CLOCK_SLEW_MARGIN = 10
+export CLOCK_BUFFER_SIZES = BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -108,6 +122,8 @@ export PORT_BUFFER_DISTANCE = 10
 # As DETAIL_PLACEMENT_ARGS at placement, which the stage does not read
 export GRT_MAX_DISPLACEMENT = 40 100
 export GRT_REPAIR_ROUNDS = 3
+# Double spacing on the tree's trunk and branch nets (flow/pre_grt.tcl)
+export CLOCK_NDR = 1
 # Useful skew at global route, in front of a gate whose flops' incoming
 # paths miss: the tree's delay buffer (about 26 ps at SS)
 export SKEW_BUFFER = BUFx24_ASAP7_75t_L
@@ -129,6 +145,8 @@ export ECO_HOLD_MARGIN = 5
 export ECO_RECOVER_VT = 1
 export ECO_RECOVER_MARGIN = 15
 export ECO_RECOVER_CHUNK = 2000
+# Signal slew margin of the recovery: 10% under the kit's 320 ps limit
+export ECO_RECOVER_MAX_SLEW = 288
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUNDS = 3

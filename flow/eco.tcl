@@ -3,6 +3,7 @@
 # the buffered step of flow/eco_route.tcl (5_4_eco_route.odb, 5_4_eco), whose
 # new routes can move a path by a few picoseconds.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set ::output $::env(ECO_OUTPUT)
@@ -237,8 +238,10 @@ proc repair_hold { } {
 # read again). So the cells go in chunks of ECO_RECOVER_CHUNK, in order of
 # falling slack: a chunk is swapped, the SPEF read again, each swapped cell
 # whose output pin has less than the margin returns to SLVT, and the SPEF is
-# read again. Hold ends that fall under the hold margin take their cells
-# back. At TT the standard cells leak 0.145 mW of release 1.0's 22.663 mW,
+# read again. A cell whose loads then slew past ECO_RECOVER_MAX_SLEW returns
+# too: release 1.1's recovery took the worst signal slew at FF from 263.5 to
+# 295.3 ps against the 320 ps limit. Hold ends that fall under the hold
+# margin take their cells back. At TT the standard cells leak 0.145 mW of release 1.0's 22.663 mW,
 # but an SLVT cell also switches with more internal power: swapping 4,171
 # cells one at a time saved 0.187 mW there (runs/power.rst).
 proc cell_setup_slack { cell } {
@@ -250,6 +253,20 @@ proc cell_setup_slack { cell } {
     }
   }
   return [expr { $worst eq "" ? 1e9 : $worst }]
+}
+
+# The worst slew at the pins of the nets that a cell drives
+proc cell_load_slew { cell } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if { $slew ne "INF" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
 }
 
 proc reload_parasitics { } {
@@ -267,7 +284,6 @@ proc reload_parasitics { } {
 # (FF) where the routed database had read +2.4 ps.
 proc clock_network_cells { } {
   set block [ord::get_db_block]
-  set cells [dict create]
   set nets {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -278,30 +294,9 @@ proc clock_network_cells { } {
       lappend nets [$bterm getNet]
     }
   }
-  while { [llength $nets] } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV|HB|CKINV)} $master] } {
-        set output [$inst findITerm Y]
-      } elseif { [string match ICG* $master] } {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      set name [string map {\\ {}} [$inst getName]]
-      if { [dict exists $cells $name] } {
-        continue
-      }
-      dict set cells $name 1
-      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
-        lappend nets [$output getNet]
-      }
-    }
+  set cells [dict create]
+  foreach inst [lindex [clock_net_walk $nets {^(BUF|INV|HB|CKINV|ICG)}] 1] {
+    dict set cells [string map {\\ {}} [$inst getName]] 1
   }
   return $cells
 }
@@ -338,7 +333,7 @@ proc recover_leakage { } {
     reload_parasitics
     set back 0
     foreach cell $swapped {
-      if { [cell_setup_slack $cell] < $margin } {
+      if { [cell_setup_slack $cell] < $margin || [cell_load_slew $cell] > $::env(ECO_RECOVER_MAX_SLEW) } {
         vt_swap $cell SL
         incr back
       } else {
@@ -378,7 +373,7 @@ proc recover_leakage { } {
       reload_parasitics
     }
   }
-  puts "ECO leakage recovery: [llength $candidates] SLVT cells with $margin ps of setup slack, $kept back to LVT, $undone returned to SLVT, $restored restored for hold"
+  puts "ECO leakage recovery: [llength $candidates] SLVT cells with $margin ps of setup slack, $kept back to LVT, $undone returned to SLVT (setup or slew), $restored restored for hold"
   return $kept
 }
 

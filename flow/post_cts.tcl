@@ -4,6 +4,70 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 set ::scan_order_script [file join [file dirname [file normalize [info script]]] scan_order.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
+
+# TREE SLEW
+# Every pin of the tree must slew within the SDC's clock_max_transition at
+# SS. A tree cell whose loads slew past it, less CLOCK_SLEW_MARGIN percent,
+# takes the next size of its kind (CLOCK_BUFFER_SIZES, CLOCK_GATE_SIZES)
+# until none is over; a larger cell loads the stage above, so the walk is
+# repeated. Release 1.1's routed tree slewed up to 112.6 ps at SS at the
+# leaf buffers of one requantizer branch.
+proc repair_tree_slew { label } {
+  set block [ord::get_db_block]
+  set target [expr { $::clock_max_transition * (1.0 - $::env(CLOCK_SLEW_MARGIN) / 100.0) }]
+  set roots {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend roots [[$block findBTerm [get_full_name $source]] getNet]
+    }
+  }
+  set resized 0
+  for { set pass 1 } { $pass <= 10 } { incr pass } {
+    set over {}
+    foreach inst [lindex [clock_net_walk $roots {^(BUF|ICG)}] 1] {
+      set master [[$inst getMaster] getName]
+      set output [$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]]
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          set worst [expr { max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max]) }]
+        }
+      }
+      if { $worst > $target } {
+        lappend over [list $inst $worst]
+      }
+    }
+    set changed 0
+    foreach item $over {
+      lassign $item inst worst
+      regexp {^(.*?)_(ASAP7_75t_S?L)$} [[$inst getMaster] getName] -> cell flavour
+      set sizes [expr { [string match ICG* $cell] ? $::env(CLOCK_GATE_SIZES) : $::env(CLOCK_BUFFER_SIZES) }]
+      set next [lindex $sizes [expr { [lsearch -exact $sizes $cell] + 1 }]]
+      if { [lsearch -exact $sizes $cell] < 0 || $next eq "" } {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
+      incr changed
+    }
+    incr resized $changed
+    if { $changed == 0 } {
+      break
+    }
+  }
+  set worst 0.0
+  foreach item $over {
+    set worst [expr { max($worst, [lindex $item 1]) }]
+  }
+  puts [format "Tree slew, %s: %d cells resized, %d drivers still over %.1f ps (worst %.1f ps)" \
+    $label $resized [llength $over] $target $worst]
+}
+
+proc iterm_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+repair_tree_slew "after the tree builder"
 
 # FAR SINKS
 # The tree builder can leave a flop on a leaf net whose driver stands far
@@ -74,24 +138,10 @@ if { $moved > 0 } {
 # of the gated ones, and the port budgets are taken again.
 proc clock_sinks { net } {
   set sinks {}
-  set nets [list $net]
-  while { [llength $nets] } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match SDFH* $master] } {
-        lappend sinks [$inst getName]/CLK
-      } elseif { [regexp {^(BUF|ICG)} $master] } {
-        set output [expr { [string match ICG* $master] ? "GCLK" : "Y" }]
-        set next [[$inst findITerm $output] getNet]
-        if { $next ne "NULL" } {
-          lappend nets $next
-        }
-      }
+  foreach iterm [lindex [clock_net_walk [list $net] {^(BUF|ICG)}] 0] {
+    set inst [$iterm getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend sinks [$inst getName]/CLK
     }
   }
   return $sinks
@@ -179,7 +229,7 @@ proc trim_chain { label chain pins target } {
 # no other clock gate stops (a net behind one would gate the SRAM's clock
 # twice) and that is early enough to help, and keeps the one that brings the
 # SRAM nearest its target with the gate's clock input under
-# SRAM_GATE_MAX_SLEW (estimated at SS).
+# clock_max_transition of the SDC (estimated at SS).
 proc rehang_gate { label gate macros target } {
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
@@ -207,7 +257,7 @@ proc rehang_gate { label gate macros target } {
     set slew [get_property $clock_input slew_max]
     set error [expr { abs([mean_arrival $macros] - $target) }]
     incr tried
-    if { $slew <= $::env(SRAM_GATE_MAX_SLEW) && $error < $best_error } {
+    if { $slew <= $::clock_max_transition && $error < $best_error } {
       set best $net
       set best_error $error
     }
@@ -256,10 +306,6 @@ proc chain_next { buffer } {
     expr { [string match delaybuf_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue] }
   }]
   return [expr { [llength $next] == 1 ? [lindex $next 0] : "" }]
-}
-
-proc iterm_name { iterm } {
-  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 proc chain_taps { buffer } {
@@ -508,7 +554,7 @@ foreach top [$block getInsts] {
 
     # A gate still late is hung one buffer higher on the tree, unless the
     # net above is so long that the gate's clock input would slew past
-    # SRAM_GATE_MAX_SLEW (estimated at SS): r8 hung u_gru's gate on a leaf
+    # clock_max_transition of the SDC (estimated at SS): r8 hung u_gru's gate on a leaf
     # net whose driver stood 118 um away, and once routed its clock input
     # slewed 338 ps against the 320 ps limit and the SRAM was clocked 84 ps
     # after the flops that drive it (FF).
@@ -534,7 +580,7 @@ foreach top [$block getInsts] {
       $clock_pin connect $higher
       estimate_parasitics -placement
       set slew [get_property $clock_input slew_max]
-      if { $slew > $::env(SRAM_GATE_MAX_SLEW) } {
+      if { $slew > $::clock_max_transition } {
         $clock_pin disconnect
         $clock_pin connect $lower
         estimate_parasitics -placement
@@ -579,6 +625,7 @@ foreach top [$block getInsts] {
   error "clock adjustments: $message"
 }
 read_sdc $::env(FLOW_SDC)
+repair_tree_slew "after the adjustments"
 
 # SCAN ORDER
 # Where SCAN_ORDER_AFTER_TREE is 1, the chains are put in order of clock

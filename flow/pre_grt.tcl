@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
+
 # LAYER ADJUSTMENTS
 # Global route at r5 filled M2 to 41% and M3 to 44% of their tracks and M7 to
 # 13%, and detailed routing then spent most of its passes on M2 and M3 pin
@@ -10,6 +12,51 @@ set_global_routing_layer_adjustment M4-M7 0.20
 
 # Clock nets stay on M4 and M5.
 set_routing_layers -clock M4-M5
+
+# TRUNK AND BRANCH SPACING
+# Where CLOCK_NDR is 1, every tree net that drives only tree cells gets the
+# double-spacing rule that the tree builder gives its root nets, so that its
+# neighbours couple less to it. Leaf nets keep the default rule, since their
+# flops' pins sit on M1 in crowded rows.
+if { [info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR) } {
+  set block [ord::get_db_block]
+  set rule ""
+  foreach net [$block getNets] {
+    if { [$net getNonDefaultRule] ne "NULL" } {
+      set rule [[$net getNonDefaultRule] getName]
+      break
+    }
+  }
+  if { $rule eq "" } {
+    error "no non-default rule from the tree builder"
+  }
+  set roots {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk pclk} } {
+      lappend roots [$bterm getNet]
+    }
+  }
+  set assigned 0
+  foreach inst [lindex [clock_net_walk $roots {^(BUF|ICG)}] 1] {
+    set master [[$inst getMaster] getName]
+    set net [[$inst findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]] getNet]
+    if { $net eq "NULL" || [$net getNonDefaultRule] ne "NULL" } {
+      continue
+    }
+    set branch 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        set branch 0
+        break
+      }
+    }
+    if { $branch } {
+      assign_ndr -ndr $rule -net [$net getName]
+      incr assigned
+    }
+  }
+  puts "Clock wiring: $rule on $assigned trunk and branch nets"
+}
 
 # REPAIR MARGINS
 # The last repair before detailed routing sees estimated wires, and r1 and r5
@@ -147,23 +194,10 @@ proc ::repair_slew_rounds { { check_first 0 } } {
 # hold included, follows.
 proc ::gate_flops { gate } {
   set flops {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while { [llength $nets] } {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [string match SDFH* $master] } {
-        lappend flops [$inst getName]
-      } elseif { [string match BUF* $master] } {
-        set next [[$inst findITerm Y] getNet]
-        if { $next ne "NULL" } {
-          lappend nets $next
-        }
-      }
+  foreach iterm [lindex [clock_net_walk [list [[$gate findITerm GCLK] getNet]] {^BUF}] 0] {
+    set inst [$iterm getInst]
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      lappend flops [$inst getName]
     }
   }
   return $flops

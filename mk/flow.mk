@@ -56,16 +56,16 @@ $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call stage_hash,$<,FLOORPLAN,,$(wildcard flow/floorplan.tcl flow/band.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl))
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
-	$(call stage_hash,$<,PLACEMENT,,$(wildcard flow/slices.tcl flow/input_cone.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_place.tcl))
+	$(call stage_hash,$<,PLACEMENT,,$(wildcard flow/slices.tcl flow/input_cone.tcl flow/post_global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/post_place.tcl flow/check_place.tcl))
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
-	$(call stage_hash,$<,CLOCK TREE,,$(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/set_rc.tcl))
+	$(call stage_hash,$<,CLOCK TREE,,$(wildcard flow/pre_cts.tcl flow/post_cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/set_rc.tcl))
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call stage_hash,$<,ROUTING,,$(wildcard flow/pre_grt.tcl))
+	$(call stage_hash,$<,ROUTING,,$(wildcard flow/pre_grt.tcl flow/clock_nets.tcl))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl flow/eco_route.tcl))
+	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,FINISH,,)
