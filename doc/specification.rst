@@ -276,7 +276,18 @@ The ICG test enable is ``scan_en``, so every gate is transparent during shift.
 
 The tree is built by the flow's tree builder from x4 to x12 buffers below
 an x24 root, with x4 leaf buffers and no dummy loads, and then balanced by
-``flow/post_cts.tcl``. Once it stands, the scan chains are put in order of
+``flow/post_cts.tcl``. From release 1.2 the SDC sets a clock transition
+limit of 60 ps (``set_max_transition -clock_path``), the registers' limit
+at TT, and every pin of the tree must meet it at every corner and mode.
+The tree builder characterizes its stages for it, and a tree cell whose
+loads slew past 54 ps at SS on the placement estimate (the limit less 10%)
+takes the next size of its kind, once after the tree builder and once after
+the adjustments below. The clock report fails on any pin over the limit.
+In release 1.1, 80 of its 8,105 tree pins in ``func`` at SS were over it,
+up to 142.1 ps at the GRU memory gate's clock input. Global routing gives
+the trunk and branch nets (those that drive only tree cells) the double
+spacing that the tree builder gives its root nets. Leaf nets keep the
+default rule, since their flops' pins sit on M1 in crowded rows. Once it stands, the scan chains are put in order of
 clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
 none ending on a synchroniser's first stage), so that a shift path mostly
 joins two flops of one leaf. A chain's first flop is a port register
@@ -291,7 +302,7 @@ need 50 ps of hold and the read paths are the longer ones. Each SRAM gate is
 an x5 cell, since an x2 takes 80 to 90 ps to drive the macro's 25 fF clock
 pin at SS. A gate is hung higher on the tree (or, where its clock comes
 through repeaters of its own, the first of them is) only where the moved
-pin keeps its slew within 80 ps (estimated at SS). A gate still more than
+pin keeps its slew within the clock transition limit (estimated at SS). A gate still more than
 15 ps late is hung on the tree net within 80 um, behind no other gate, that
 brings its SRAM nearest the target. A flop more than 50 um from its leaf
 buffer moves to the nearest leaf below the same gate. The tree builder's
@@ -315,8 +326,9 @@ the swaps run once more on a new extraction. Hold counts as a miss below
 that hold after the last route keeps a margin of its own beyond the 8 ps
 uncertainty. In that last swap step, SLVT cells whose paths keep 15 ps of
 setup slack go back to LVT, 2,000 at a time with the extraction read again
-after each chunk; a swapped cell whose path then falls under the margin
-takes its SLVT flavour again. Global routing splits nets longer than 90 um that a
+after each chunk; a swapped cell whose path then falls under the margin,
+or whose loads then slew past 288 ps (the 320 ps limit less 10%), takes
+its SLVT flavour again. Global routing splits nets longer than 90 um that a
 standard cell drives and repairs slew and capacitance again after each
 legalization until no miss is left (at most three rounds), and again after
 timing repair where a miss is left; each output port's buffer stands next

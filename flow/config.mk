@@ -62,6 +62,9 @@ export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t
 export SPARE_BIN_UM = 27 15
 export SPARE_CLUSTER_UM = 3
 export SPARE_SLICE_CLEARANCE = 3
+# The rows stop at the macros' 2 um halos (MACRO_ROWS_HALO_X and _Y), which
+# the placement stage no longer reads
+export SPARE_MACRO_CLEARANCE = 2
 export SPARE_CONTROL_UNITS = u_regs u_core.u_seq u_core.u_fetch u_unpack u_bridge
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20

@@ -50,11 +50,11 @@ dict for {key count} $unit_clocks {
 }
 
 # KEEP-OUTS
-# Macros with their halos, and slice registers (placed FIRM by
+# Macros with SPARE_MACRO_CLEARANCE, and slice registers (placed FIRM by
 # flow/slices.tcl) with SPARE_SLICE_CLEARANCE around them, in 5 um buckets.
 set bucket [expr { 5 * $dbu }]
 set clearance [expr { round($::env(SPARE_SLICE_CLEARANCE) * $dbu) }]
-set halo [expr { round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu) }]
+set halo [expr { round($::env(SPARE_MACRO_CLEARANCE) * $dbu) }]
 set keepouts [dict create]
 foreach inst [$block getInsts] {
   set margin ""

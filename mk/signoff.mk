@@ -20,9 +20,9 @@ CHECK_SRAM_MODELS := $(wildcard tb/models/*.sv)
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 CHECK_THREADS ?= 2
 
-.PHONY: own-checks slvt-share gate-coverage slice-check scan-shift idle-ratio clock-share clock-report clock-layers \
+.PHONY: own-checks spare-list slvt-share gate-coverage slice-check scan-shift idle-ratio clock-share clock-report clock-layers \
   power-breakdown
-own-checks: slvt-share gate-coverage slice-check scan-shift idle-ratio
+own-checks: slvt-share gate-coverage slice-check scan-shift idle-ratio spare-list
 
 slvt-share:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slvt_share.tcl RUN_LOG_NAME_STEM=slvt_share \
@@ -31,6 +31,11 @@ slvt-share:
 gate-coverage:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/gate_coverage.tcl RUN_LOG_NAME_STEM=gate_coverage \
 	  GATE_COVERAGE_LIMIT=$(GATE_COVERAGE_LIMIT)
+
+# Every spare cell with its place, connections and use
+spare-list:
+	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/spare_list.tcl RUN_LOG_NAME_STEM=spare_list \
+	  SPARE_LIST=$(abspath $(CHECK_DIR))/spares.txt
 
 # Figures, not checks: how much of the tree stops when the gates close, and
 # on which layers its wires run.
@@ -41,8 +46,9 @@ clock-share:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_tree_share.tcl RUN_LOG_NAME_STEM=clock_share
 
 # CLOCK REPORT
-# Figures, not a check: arrivals by clock gate, at the SRAM clock pins and at
-# the port registers, in a session for each mode and corner.
+# Arrivals by clock gate, at the SRAM clock pins and at the port registers,
+# in a session for each mode and corner. It fails where a pin of the tree
+# slews past the SDC's clock transition limit.
 CLOCK_DIR := $(CHECK_DIR)/clock
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= slow fast
@@ -57,8 +63,8 @@ clock-report:
 	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DIR=$(abspath $(CLOCK_DIR)) || exit 1; \
 	  done; \
 	done
-	{ echo "| Mode | Corner | Clock | Sinks | Groups | Mean (ps) | Max (ps) | Skew (ps) | Port register furthest from the mean (ps) |"; \
-	  echo "|---|---|---|---|---|---|---|---|---|"; \
+	{ echo "| Mode | Corner | Clock | Sinks | Groups | Mean (ps) | Max (ps) | Skew (ps) | Port register furthest from the mean (ps) | Worst clock slew (ps) |"; \
+	  echo "|---|---|---|---|---|---|---|---|---|---|"; \
 	  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do cat $(CLOCK_DIR)/$${mode}_$${corner}.summary || exit 1; done; done; \
 	} > $(CLOCK_DIR)/summary.md
 	cat $(CLOCK_DIR)/summary.md

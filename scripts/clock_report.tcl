@@ -48,7 +48,9 @@ proc loads { driver } {
 }
 
 proc walk { driver clock group inverted } {
+  lappend ::tree_pins $driver
   foreach pin [loads $driver] {
+    lappend ::tree_pins $pin
     set inst [$pin instance]
     set cell [get_property $inst ref_name]
     set outputs [get_pins -of_objects $inst -filter "direction == output"]
@@ -77,6 +79,7 @@ proc walk { driver clock group inverted } {
 set gates {}
 set others {}
 set clocks {}
+set tree_pins {}
 foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
   foreach source [get_property $clock sources] {
@@ -187,6 +190,23 @@ if { [llength $port_rows] == 0 } {
   utl::error CHK 7 "FAIL no register in $mode is joined to a port"
 }
 
+# CLOCK TRANSITION
+# Every pin of the tree, from each clock port to the sinks, against the
+# SDC's clock_max_transition.
+if { ![info exists ::clock_max_transition] } {
+  utl::error CHK 8 "FAIL $sdc sets no clock_max_transition"
+}
+set slew_rows {}
+foreach pin $tree_pins {
+  set slew [get_property $pin slew_max]
+  if { ![finite $slew] } {
+    utl::error CHK 9 "FAIL no slew at clock pin [get_full_name $pin]"
+  }
+  lappend slew_rows [list [get_full_name $pin] $slew]
+}
+set slew_rows [lsort -real -decreasing -index 1 [lsort -unique -index 0 $slew_rows]]
+set slews_over [lmap row $slew_rows { expr { [lindex $row 1] > $::clock_max_transition ? $row : [continue] } }]
+
 # REPORT
 file mkdir $report_dir
 set report [open $report_dir/${mode}_$corner.rpt w]
@@ -275,6 +295,14 @@ foreach row [lsort -real -decreasing -index 5 $port_rows] {
   }
 }
 
+puts $report ""
+puts $report "CLOCK TRANSITION"
+puts $report [format "%d pins of the tree, limit %.1f ps, %d over" [llength $slew_rows] $::clock_max_transition \
+  [llength $slews_over]]
+foreach row [lrange $slew_rows 0 9] {
+  puts $report [format "%-64s %8.1f" {*}$row]
+}
+
 if { [llength $others] } {
   puts $report ""
   puts $report "OTHER LOADS ON THE CLOCK TREE"
@@ -294,8 +322,12 @@ foreach clock $clocks {
   } else {
     set port -
   }
-  puts $rows [format "| %s | %s | %s | %d | %d | %.1f | %.1f | %.1f | %s |" \
-    $mode $corner $clock $count $groups $mean $high $skew $port]
+  puts $rows [format "| %s | %s | %s | %d | %d | %.1f | %.1f | %.1f | %s | %.1f (%s) |" \
+    $mode $corner $clock $count $groups $mean $high $skew $port {*}[lreverse [lindex $slew_rows 0]]]
 }
 close $rows
 puts "Clock report written to $report_dir/${mode}_$corner.rpt"
+if { [llength $slews_over] } {
+  utl::error CHK 10 [format "FAIL %d clock pins slew past %.1f ps in %s at %s, worst %.1f ps at %s" \
+    [llength $slews_over] $::clock_max_transition $mode $corner [lindex $slews_over 0 1] [lindex $slews_over 0 0]]
+}
