@@ -282,7 +282,7 @@ foreach spot $centres {
       incr number
       foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if { ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" } {
+        if { ![$iterm isInputSignal] || [$iterm getSigType] ni {SIGNAL CLOCK} } {
           continue
         }
         if { [string match SDFH* $name] } {
