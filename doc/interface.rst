@@ -358,10 +358,13 @@ The outcome where the event meets another change:
   sets it again.
 * A W1C write of bit 3 that takes effect at an event edge leaves it set, so
   the bit cannot be cleared until one cycle after the last held cycle.
-* The last held cycle is the one before ``map_tready`` rises, which is the
-  first cycle in which the frame is no longer locked. Its event is the edge
-  at which the 384th beat is transferred. A W1C at that edge leaves the bit
-  set, and a W1C at any later edge clears it.
+* The last held cycle is the first cycle in which the frame is no longer
+  locked. A W1C at its event edge leaves the bit set, and a W1C at any later
+  edge clears it. In a stream without a pause, ``map_tready`` rises in the
+  cycle after it, so the event edge is the edge at which the 384th beat is
+  transferred. If the beat is first offered in that very cycle after a
+  pause, the wake keeps ``map_tready`` low one cycle longer, and the beat is
+  transferred one edge after the event.
 * If CTRL.ENABLE is cleared during a hold, every cycle up to and including
   the first one in which ENABLE reads clear is held. The beat is then taken
   and dropped as described under Map stream. A 384th beat that is offered

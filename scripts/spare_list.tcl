@@ -28,7 +28,7 @@ foreach item [lsort -integer -index 0 [lsort -dictionary -index 1 $spares]] {
   set connections {}
   set free 1
   foreach iterm [$inst getITerms] {
-    if { [$iterm getSigType] ne "SIGNAL" } {
+    if { [$iterm getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
     set pin [[$iterm getMTerm] getName]

@@ -1,10 +1,11 @@
 include = "signoff/balclutha_npu.limits.toml"
-design = "design.json"
+design = "$design"
 name = "balclutha_npu"
 patience = 4
 
 [vars]
 variant = "base"
+design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/balclutha_npu/$variant/1_2_yosys.v"
