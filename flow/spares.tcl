@@ -1,4 +1,6 @@
-global core reach bucket keepouts columns rows step_x step_y cells
+global core reach bucket keepouts columns rows step_x step_y cells held held_nets
+set held {}
+set held_nets {}
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -315,15 +317,24 @@ foreach spot $centres {
     incr x [$master getWidth]
     incr spare_area [expr { [$master getWidth] * [$master getHeight] }]
     if { ![string match SDFH* [$master getName]] } {
-      $inst setDoNotTouch 1
+      lappend ::held $inst
     }
   }
-  $tie_net setDoNotTouch 1
+  lappend ::held_nets $tie_net
   puts $report [format "%s %.2f %.2f %s %s %d" $prefix [expr { $cx / double($dbu) }] [expr { $cy / double($dbu) }] \
     $unit [$clock getName] [llength $members]]
   incr index
 }
 close $report
+
+# Supplies first: global_connect skips dont_touch cells
+global_connect
+foreach inst $::held {
+  $inst setDoNotTouch 1
+}
+foreach net $::held_nets {
+  $net setDoNotTouch 1
+}
 
 set logic_area 0
 foreach cell $cells {

@@ -9,7 +9,7 @@ ECO_SOURCES := design.json $(shell find rtl tb tests model -type f | sort)
 ECO_VARIANT ?= r121
 ECO_DESIGN := build/eco/design.json
 
-.PHONY: eco-src eco-test eco-synth
+.PHONY: eco-src eco-test eco-synth eco-bench
 
 eco-src: $(ECO_SRC)/.done
 
@@ -35,3 +35,8 @@ eco-test: eco-src
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) \
 	  VERILOG_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")"
+
+# The bench of the patched copy, new tests included
+eco-bench: eco-src
+	signoff run signoff/balclutha_npu_r121.toml -D variant=$(ECO_VARIANT) -D design=$(ECO_DESIGN) -j $(SIGNOFF_JOBS) \
+	  --only design,bench --out build/signoff/eco_function
