@@ -6,7 +6,10 @@ it, each given only the requirements and the plan. Every finding below was
 shown with a concrete failing case against the plan, and the plan was fixed.
 A second set of cases (S1 to S3) was found later by reading the plan and the
 requirements. The last column names the testbench run (``+test=NAME``) or flow
-run that covers each row.
+run that covers each row. Rows E1 to E12 come from a review of the spare-cell
+plan and the change of release 1.2.1 (IRQ_STATUS.OVERRUN), made by a pass
+that had no part in them before their RTL was written. Their tests are in
+the patch of release 1.2.1 (``doc/verification.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +134,93 @@ run that covers each row.
        request stays served and is never performed again. The 4-cycle minimum
        stands, derived in the specification
      - ``reset_min`` (read-back after each swept reset)
+   * - E1
+     - A one-cycle hold: with the held cycle read as "the next beat was the
+       384th in the cycle before", the cycle after beat 382 is not held and
+       OVERRUN stays clear, while the registered decision holds
+       ``map_tready`` low
+     - Serious
+     - A held cycle is defined by the registered hold decision, which counts
+       a beat transferred at that edge
+     - ``overrun_single`` (holds of one and two cycles)
+   * - E2
+     - The sender pauses after beat 382 and offers the last beat in the cycle
+       the lock clears: with the event taken from the port it sets the bit,
+       from a sample it does not, and a port path would reach the register
+       gate
+     - Serious
+     - The hold flag AND ``map_tvalid`` is registered in the unpacker, and
+       the bit is set one cycle after the held cycle, as MAP_ERROR is
+     - ``overrun_pause``, ``overrun_single``
+   * - E3
+     - A single held cycle with IRQ_ENABLE[3] set and no APB traffic: ``irq``
+       would not be clocked in the cycle after the bit is set
+     - Serious
+     - None needed in the RTL: ``irq`` is loaded from the next status and
+       enable values in the same edge as the bit. The interface now says so
+     - ``overrun_hold``, ``overrun_single`` (``irq`` at the event edge)
+   * - E4
+     - A flag in the unpacker's gate enable could raise ``map_tready`` after
+       a pause while the unit's clock stops
+     - Serious
+     - The flag never raises ``map_tready``. The unpacker is clocked while
+       the beat count stands at 383, so the flag follows the lock through a
+       pause
+     - ``overrun_pause``
+   * - E5
+     - ENABLE set during a pause while the unit sleeps: a stale flag
+       disagrees with the held-cycle definition
+     - Minor
+     - As E4: the unit is clocked while the 384th beat waits
+     - ``overrun_pause`` (ENABLE cleared in a pause)
+   * - E6
+     - ENABLE cleared during a hold sets the bit, contradicting "a map taken
+       while ENABLE is clear never sets it"
+     - Minor
+     - The rule now reads: a 384th beat offered while ENABLE reads clear is
+       never held
+     - ``overrun_enable``
+   * - E7
+     - Spare flops clocked by the majority of the nearest flops land on the
+       weight-staging gate or on ``pclk``, where a register change cannot use
+       them, and the tree is frozen
+     - Serious
+     - Each control unit gets one cluster first, on its main clock (the gated
+       clock of most of its flops), and other clusters take the main clock of
+       the unit their neighbours belong to
+     - Spare report of the placement stage (``reports/.../spares.rpt``),
+       ``make spare-list``
+   * - E8
+     - The cluster table adds to 17 cells and 2.100 um2, not 16 and 2.08
+     - Minor
+     - Figures corrected: 17 cells, 84.0 um2, 0.99% of release 1.1's cell
+       area
+     - ``flow/spares.tcl`` log line (84.0 um2)
+   * - E9
+     - A 7.8 um one-row cluster centred 3 um from a slice site covers it, and
+       a bin among the slices has no fallback
+     - Serious
+     - A cluster is a 3 x 3 um square held clear of slices by 3 um and of
+       macro halos, with the nearest free spot as fallback
+     - Slice check of the 1.2 run (``make slice-check``)
+   * - E10
+     - "Outputs open" contradicts the flops' QN in the scan chain, and a used
+       flop stores the inverse of its D
+     - Minor
+     - Gate outputs are open, flop outputs serve the chain, and the mapping
+       absorbs the inversion or uses an inverter
+     - ``make spare-list`` (connections of each flop)
+   * - E11
+     - Flat synthesis keeps few names, so the nets that the change taps need
+       not exist by name
+     - Minor
+     - The ECO finds tapped nets by their function, not their name, and the
+       count is given as 16 to 20 gates
+     - Release 1.2.1 ECO report (open)
+   * - E12
+     - The usual ECO steps (Vt swaps, resizing, legalization) would break the
+       frozen base layers
+     - Minor
+     - Release 1.2.1 repairs only with spare buffers, and its paths run flop
+       to flop
+     - ``frozen`` check of release 1.2.1 (open)
