@@ -281,8 +281,10 @@ limit of 60 ps (``set_max_transition -clock_path``), the registers' limit
 at TT, and every pin of the tree must meet it at every corner and mode.
 The tree builder characterizes its stages for it, and a tree cell whose
 loads slew past 54 ps at SS on the placement estimate (the limit less 10%)
-takes the next size of its kind, once after the tree builder and once after
-the adjustments below. The clock report fails on any pin over the limit.
+takes the next size of its kind, and a net still over behind the strongest
+cell is split, its loads in two halves each behind a new buffer (one buffer
+half way for a single load), once after the tree builder and once after the
+adjustments below. The clock report fails on any pin over the limit.
 In release 1.1, 80 of its 8,105 tree pins in ``func`` at SS were over it,
 up to 142.1 ps at the GRU memory gate's clock input. Global routing gives
 the trunk and branch nets (those that drive only tree cells) the double

@@ -44,7 +44,11 @@ proc repair_tree_slew { label } {
       regexp {^(.*?)_(ASAP7_75t_S?L)$} [[$inst getMaster] getName] -> cell flavour
       set sizes [expr { [string match ICG* $cell] ? $::env(CLOCK_GATE_SIZES) : $::env(CLOCK_BUFFER_SIZES) }]
       set next [lindex $sizes [expr { [lsearch -exact $sizes $cell] + 1 }]]
-      if { [lsearch -exact $sizes $cell] < 0 || $next eq "" } {
+      if { [lsearch -exact $sizes $cell] < 0 } {
+        continue
+      }
+      if { $next eq "" } {
+        incr changed [split_tree_net $inst]
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
@@ -54,6 +58,7 @@ proc repair_tree_slew { label } {
     if { $changed == 0 } {
       break
     }
+    estimate_parasitics -placement
   }
   set worst 0.0
   foreach item $over {
@@ -61,11 +66,75 @@ proc repair_tree_slew { label } {
   }
   puts [format "Tree slew, %s: %d cells resized, %d drivers still over %.1f ps (worst %.1f ps)" \
     $label $resized [llength $over] $target $worst]
+  foreach item [lsort -real -decreasing -index 1 $over] {
+    lassign $item inst slew
+    puts [format "Tree slew over: %s (%s) %.1f ps" [$inst getName] [[$inst getMaster] getName] $slew]
+  }
 }
 
 proc iterm_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# A net that slews past the limit behind the strongest cell of its kind is
+# split: its loads, in halves along the longer side of their box, each get a
+# buffer at their centre (CLOCK_SPLIT_BUFFER, resized later like the rest). A
+# net with one load, such as an SRAM gate's, gets one buffer half way to its
+# load. Release 1.2's first tree kept 24 such nets over 54 ps at
+# SS, up to 184 ps on a requantizer branch (BUFx24) and 115 ps at an SRAM
+# gate (ICGx8DC), where the wire and not the driver set the slew.
+proc split_tree_net { driver } {
+  set block [ord::get_db_block]
+  set master [[$driver getMaster] getName]
+  set net [[$driver findITerm [expr { [string match ICG* $master] ? "GCLK" : "Y" }]] getNet]
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  if { [llength $loads] == 1 } {
+    set dx [[$driver getBBox] xCenter]
+    set dy [[$driver getBBox] yCenter]
+    lassign [[lindex $loads 0] getAvgXY] found lx ly
+    set groups [list [list $loads [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]]]
+  } else {
+    set points [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -integer -index $index $points]
+    set half [expr { [llength $sorted] / 2 }]
+    set groups {}
+    foreach part [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] {
+      set sx 0
+      set sy 0
+      foreach point $part {
+        incr sx [lindex $point 1]
+        incr sy [lindex $point 2]
+      }
+      lappend groups [list [lmap point $part { lindex $point 0 }] \
+        [expr { $sx / [llength $part] }] [expr { $sy / [llength $part] }]]
+    }
+  }
+  foreach group $groups {
+    lassign $group members x y
+    set name "clkslew_[incr ::split_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "Tree slew split: %s (%s) into %d buffers" [$driver getName] $master [llength $groups]]
+  return [llength $groups]
+}
+set ::split_count 0
 
 repair_tree_slew "after the tree builder"
 
