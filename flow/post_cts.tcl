@@ -548,8 +548,25 @@ proc rebuild_delay_chains { } {
         [llength $taps] $error [worst_load_slew [lindex $segment end]]]
       set segment {}
     }
+    # Stages left driving nothing once their gates were hung elsewhere
+    # (release 1.2's first tree, behind delaybuf_9_clk) are removed.
     if { [llength $segment] } {
-      error "delay chain $label ends on a stage that drives no pin"
+      set names [lmap buffer $segment { $buffer getName }]
+      foreach buffer [lreverse $segment] {
+        set output [[$buffer findITerm Y] getNet]
+        if { $output ne "NULL" && [llength [chain_loads $buffer]] } {
+          error "delay chain $label ends on a stage that drives no pin"
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        if { $output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      }
+      estimate_parasitics -placement
+      puts "Delay chain $label: [llength $names] stages that drove no pin removed ([join $names {, }])"
     }
   }
   set after [dict create]
