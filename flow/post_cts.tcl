@@ -83,6 +83,11 @@ proc iterm_name { iterm } {
 # load. Release 1.2's first tree kept 24 such nets over 54 ps at
 # SS, up to 184 ps on a requantizer branch (BUFx24) and 115 ps at an SRAM
 # gate (ICGx8DC), where the wire and not the driver set the slew.
+proc box_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 proc split_tree_net { driver } {
   set block [ord::get_db_block]
   set master [[$driver getMaster] getName]
@@ -92,12 +97,11 @@ proc split_tree_net { driver } {
     return 0
   }
   if { [llength $loads] == 1 } {
-    set dx [[$driver getBBox] xCenter]
-    set dy [[$driver getBBox] yCenter]
-    lassign [[lindex $loads 0] getAvgXY] found lx ly
+    lassign [box_centre $driver] dx dy
+    lassign [box_centre [[lindex $loads 0] getInst]] lx ly
     set groups [list [list $loads [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]]]
   } else {
-    set points [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+    set points [lmap iterm $loads { list $iterm {*}[box_centre [$iterm getInst]] }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
