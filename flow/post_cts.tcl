@@ -83,8 +83,8 @@ proc iterm_name { iterm } {
 # load. Release 1.2's first tree kept 24 such nets over 54 ps at
 # SS, up to 184 ps on a requantizer branch (BUFx24) and 115 ps at an SRAM
 # gate (ICGx8DC), where the wire and not the driver set the slew.
-proc box_centre { inst } {
-  set box [$inst getBBox]
+proc box_centre { object } {
+  set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
@@ -98,10 +98,10 @@ proc split_tree_net { driver } {
   }
   if { [llength $loads] == 1 } {
     lassign [box_centre $driver] dx dy
-    lassign [box_centre [[lindex $loads 0] getInst]] lx ly
+    lassign [box_centre [lindex $loads 0]] lx ly
     set groups [list [list $loads [expr { ($dx + $lx) / 2 }] [expr { ($dy + $ly) / 2 }]]]
   } else {
-    set points [lmap iterm $loads { list $iterm {*}[box_centre [$iterm getInst]] }]
+    set points [lmap iterm $loads { list $iterm {*}[box_centre $iterm] }]
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
     set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
