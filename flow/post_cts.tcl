@@ -8,7 +8,10 @@ source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 
 # TREE SLEW
 # Every pin of the tree must slew within the SDC's clock_max_transition at
-# SS. A tree cell whose loads slew past it, less CLOCK_SLEW_MARGIN percent,
+# SS. The wire alone slews about 2.2 x 0.5 r c L^2 on the flow's clock RC
+# (33 ohm/um, 0.176 fF/um), 40 ps at 80 um, so tree wires longer than
+# CLOCK_MAX_WIRE_UM get repeaters first. Then a tree cell whose loads slew
+# past the limit, less CLOCK_SLEW_MARGIN percent,
 # takes the next size of its kind (CLOCK_BUFFER_SIZES, CLOCK_GATE_SIZES)
 # until none is over; a larger cell loads the stage above, so the walk is
 # repeated. Release 1.1's routed tree slewed up to 112.6 ps at SS at the
@@ -22,6 +25,8 @@ proc repair_tree_slew { label } {
       lappend roots [[$block findBTerm [get_full_name $source]] getNet]
     }
   }
+  repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
+  estimate_parasitics -placement
   set resized 0
   for { set pass 1 } { $pass <= 10 } { incr pass } {
     set over {}
