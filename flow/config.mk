@@ -107,7 +107,7 @@ export SCAN_ENDS_AT_PORTS = 1
 # loads. With no list the tree builder took x24 buffers throughout, x8
 # leaves for clusters of about ten flops and 288 dummy loads; release 1.0's
 # clock network spent 5.64 mW of 22.66 (runs/power.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CLOCK_MAX_WIRE_UM) -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 # The tree builder's delay chains (BUFx24, its root buffer) rebuilt from
 # small buffers with each chain's delay to its pins kept (flow/post_cts.tcl,
 # DELAY CHAINS), weakest first; BUFx24 last, for a stage that only it keeps

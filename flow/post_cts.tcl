@@ -28,7 +28,7 @@ proc repair_tree_slew { label } {
   repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
   estimate_parasitics -placement
   set resized 0
-  for { set pass 1 } { $pass <= 10 } { incr pass } {
+  for { set pass 1 } { $pass <= 40 } { incr pass } {
     set over {}
     foreach inst [lindex [clock_net_walk $roots {^(BUF|ICG)}] 1] {
       set master [[$inst getMaster] getName]
@@ -93,6 +93,28 @@ proc box_centre { object } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# A point inside a macro or its 2 um halo moves to the nearest edge outside,
+# so that the legalizer finds a row near it.
+proc outside_macros { x y } {
+  set margin [ord::microns_to_dbu 2.5]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - $margin }]
+    set y0 [expr { [$box yMin] - $margin }]
+    set x1 [expr { [$box xMax] + $margin }]
+    set y1 [expr { [$box yMax] + $margin }]
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set moves [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+        [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
 proc split_tree_net { driver } {
   set block [ord::get_db_block]
   set master [[$driver getMaster] getName]
@@ -137,6 +159,7 @@ proc split_tree_net { driver } {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
+    lassign [outside_macros $x $y] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
