@@ -51,21 +51,7 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-# Spare cells: 40 clusters of the mix below (count after each cell), about
-# 1% of the cell area, in bins of 27 x 15 um weighted by cell area, doubled
-# where the control units' flops are most (flow/spares.tcl)
-export SPARE_CLUSTERS = 40
-export SPARE_CELLS = SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx2_ASAP7_75t_L 2 \
-  AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 \
-  BUFx2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1
-export SPARE_BIN_UM = 27 15
-export SPARE_CLUSTER_UM = 3
-export SPARE_SLICE_CLEARANCE = 3
-# The rows stop at the macros' 2 um halos (MACRO_ROWS_HALO_X and _Y), which
-# the placement stage no longer reads
-export SPARE_MACRO_CLEARANCE = 2
-export SPARE_CONTROL_UNITS = u_regs u_core.u_seq u_core.u_fetch u_unpack u_bridge
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 # Global placement leaves some cells over the 84 um tall macro band, which the
@@ -79,14 +65,9 @@ export RESET_PORTS = rst_n presetn
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SRAM_CLOCK_GATE = ICGx5_ASAP7_75t_L
 export SRAM_CLOCK_LEAD = 20
+export SRAM_GATE_MAX_SLEW = 80
 export SRAM_GATE_MAX_DISTANCE = 80
 export CLOCK_SINK_MAX_DISTANCE = 50
-# Tree cells resized for the clock transition limit, smallest first
-export CLOCK_SLEW_MARGIN = 10
-export CLOCK_BUFFER_SIZES = BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
-export CLOCK_GATE_SIZES = ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC
-export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
-export CLOCK_MAX_WIRE_UM = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -107,7 +88,7 @@ export SCAN_ENDS_AT_PORTS = 1
 # loads. With no list the tree builder took x24 buffers throughout, x8
 # leaves for clusters of about ten flops and 288 dummy loads; release 1.0's
 # clock network spent 5.64 mW of 22.66 (runs/power.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CLOCK_MAX_WIRE_UM) -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L -dont_use_dummy_load -sink_clustering_buffer BUFx4f_ASAP7_75t_L
 # The tree builder's delay chains (BUFx24, its root buffer) rebuilt from
 # small buffers with each chain's delay to its pins kept (flow/post_cts.tcl,
 # DELAY CHAINS), weakest first; BUFx24 last, for a stage that only it keeps
@@ -127,8 +108,6 @@ export PORT_BUFFER_DISTANCE = 10
 # As DETAIL_PLACEMENT_ARGS at placement, which the stage does not read
 export GRT_MAX_DISPLACEMENT = 40 100
 export GRT_REPAIR_ROUNDS = 3
-# Double spacing on the tree's trunk and branch nets (flow/pre_grt.tcl)
-export CLOCK_NDR = 1
 # Useful skew at global route, in front of a gate whose flops' incoming
 # paths miss: the tree's delay buffer (about 26 ps at SS)
 export SKEW_BUFFER = BUFx24_ASAP7_75t_L
@@ -150,8 +129,6 @@ export ECO_HOLD_MARGIN = 5
 export ECO_RECOVER_VT = 1
 export ECO_RECOVER_MARGIN = 15
 export ECO_RECOVER_CHUNK = 2000
-# Signal slew margin of the recovery: 10% under the kit's 320 ps limit
-export ECO_RECOVER_MAX_SLEW = 288
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUNDS = 3

@@ -333,7 +333,8 @@ proc recover_leakage { } {
     reload_parasitics
     set back 0
     foreach cell $swapped {
-      if { [cell_setup_slack $cell] < $margin || [cell_load_slew $cell] > $::env(ECO_RECOVER_MAX_SLEW) } {
+      if { [cell_setup_slack $cell] < $margin
+           || ([info exists ::env(ECO_RECOVER_MAX_SLEW)] && [cell_load_slew $cell] > $::env(ECO_RECOVER_MAX_SLEW)) } {
         vt_swap $cell SL
         incr back
       } else {

@@ -53,7 +53,9 @@ proc repair_tree_slew { label } {
         continue
       }
       if { $next eq "" } {
-        incr changed [split_tree_net $inst]
+        if { ![dict exists $::split_done [$inst getName]] } {
+          incr changed [split_tree_net $inst]
+        }
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster ${next}_$flavour]
@@ -85,9 +87,9 @@ proc iterm_name { iterm } {
 # split: its loads, in halves along the longer side of their box, each get a
 # buffer at their centre (CLOCK_SPLIT_BUFFER, resized later like the rest). A
 # net with one load, such as an SRAM gate's, gets one buffer half way to its
-# load. Release 1.2's first tree kept 24 such nets over 54 ps at
-# SS, up to 184 ps on a requantizer branch (BUFx24) and 115 ps at an SRAM
-# gate (ICGx8DC), where the wire and not the driver set the slew.
+# load. A net is split once, and a split buffer is not split again: with
+# no such bound, a buffer that the macro band pushes back beside its driver
+# was split again and again (843 splits on release 1.2's sixth tree run).
 proc box_centre { object } {
   set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -160,15 +162,20 @@ proc split_tree_net { driver } {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     lassign [outside_macros $x $y] x y
+    dict set ::split_done $name 1
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
+  dict set ::split_done [$driver getName] 1
   puts [format "Tree slew split: %s (%s) into %d buffers" [$driver getName] $master [llength $groups]]
   return [llength $groups]
 }
 set ::split_count 0
+set ::split_done [dict create]
 
-repair_tree_slew "after the tree builder"
+if { [info exists ::env(CLOCK_SLEW_MARGIN)] } {
+  repair_tree_slew "after the tree builder"
+}
 
 # FAR SINKS
 # The tree builder can leave a flop on a leaf net whose driver stands far
@@ -330,7 +337,7 @@ proc trim_chain { label chain pins target } {
 # no other clock gate stops (a net behind one would gate the SRAM's clock
 # twice) and that is early enough to help, and keeps the one that brings the
 # SRAM nearest its target with the gate's clock input under
-# clock_max_transition of the SDC (estimated at SS).
+# SRAM_GATE_MAX_SLEW (estimated at SS).
 proc rehang_gate { label gate macros target } {
   set block [ord::get_db_block]
   set clock_pin [$gate findITerm CLK]
@@ -358,7 +365,7 @@ proc rehang_gate { label gate macros target } {
     set slew [get_property $clock_input slew_max]
     set error [expr { abs([mean_arrival $macros] - $target) }]
     incr tried
-    if { $slew <= $::clock_max_transition && $error < $best_error } {
+    if { $slew <= $::env(SRAM_GATE_MAX_SLEW) && $error < $best_error } {
       set best $net
       set best_error $error
     }
@@ -672,7 +679,7 @@ foreach top [$block getInsts] {
 
     # A gate still late is hung one buffer higher on the tree, unless the
     # net above is so long that the gate's clock input would slew past
-    # clock_max_transition of the SDC (estimated at SS): r8 hung u_gru's gate on a leaf
+    # SRAM_GATE_MAX_SLEW (estimated at SS): r8 hung u_gru's gate on a leaf
     # net whose driver stood 118 um away, and once routed its clock input
     # slewed 338 ps against the 320 ps limit and the SRAM was clocked 84 ps
     # after the flops that drive it (FF).
@@ -698,7 +705,7 @@ foreach top [$block getInsts] {
       $clock_pin connect $higher
       estimate_parasitics -placement
       set slew [get_property $clock_input slew_max]
-      if { $slew > $::clock_max_transition } {
+      if { $slew > $::env(SRAM_GATE_MAX_SLEW) } {
         $clock_pin disconnect
         $clock_pin connect $lower
         estimate_parasitics -placement
@@ -743,7 +750,9 @@ foreach top [$block getInsts] {
   error "clock adjustments: $message"
 }
 read_sdc $::env(FLOW_SDC)
-repair_tree_slew "after the adjustments"
+if { [info exists ::env(CLOCK_SLEW_MARGIN)] } {
+  repair_tree_slew "after the adjustments"
+}
 
 # SCAN ORDER
 # Where SCAN_ORDER_AFTER_TREE is 1, the chains are put in order of clock

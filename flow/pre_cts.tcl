@@ -19,5 +19,7 @@ foreach inst [$block getInsts] {
 # TREE SLEW
 # The tree builder sizes its stages for the SDC's clock transition limit,
 # which the placed database's constraints do not carry.
-read_sdc $::env(FLOW_SDC)
-configure_cts_characterization -max_slew $::clock_max_transition
+if { [info exists ::env(CLOCK_SLEW_MARGIN)] } {
+  read_sdc $::env(FLOW_SDC)
+  configure_cts_characterization -max_slew $::clock_max_transition
+}

@@ -1,3 +1,10 @@
+if { ![info exists ::env(SPARE_CLUSTERS)] } {
+  set output [open $::env(SPARE_LIST) w]
+  puts $output "No spare cells: this flow places none (flow variant r12 does)"
+  close $output
+  puts "Spare cells: none placed by this flow"
+  return
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
