@@ -35,6 +35,37 @@ its `runs/signoff.csv`). The default flow and the committed views of
 `2dfa429` are release 1.1's (the release run rebuilt the views equal to
 them), and `runs/signoff.csv` holds the figures that its `--record` wrote.
 
+## Toward release 1.2 and 1.2.1 (not made)
+
+Release 1.2 is to carry spare cells in its base layers, and release 1.2.1
+to add IRQ_STATUS.OVERRUN (`doc/interface.rst`, Map overrun) in metal alone
+on them. Neither is built or signed off. The default flow and `make
+signoff` still build release 1.1; the release 1.2 candidate is flow variant
+`r12` (`flow/variant_r12.mk`, `make signoff FLOW_VARIANT=r12`), and the
+release 1.2.1 sources are the patches in `eco/`. What stands
+(`runs/release_1.2.rst`):
+
+- The plan: spare clusters in the specification's floorplan section, the
+  change in the interface note, both reviewed (rows E1 to E12 of
+  `doc/design_review.rst`) before the RTL was written.
+- Spare cells: 40 clusters of 17 cells, 84.0 um2 (0.99% of release 1.1's
+  cell area), placed after global placement and stitched into the scan
+  chains (candidate's placement run, `1e6b5a6` with its fixes).
+- Release 1.2.1 sources: `make eco-bench` passes 16 of 16 bench runs on the
+  patched RTL with six new tests; the netlist change derived by
+  `scripts/eco_patch.py` on the candidate's placed database uses 57 spare
+  gates and 4 spare flops in 19 clusters and is proved equal to the patched
+  synthesis. The plan had estimated 16 to 20 gates.
+- The clock transition limit (60 ps at every tree pin, at SS too) is in
+  the SDC, and `make clock-report` judges it where a flow builds its tree to
+  it. Release 1.1's tree has 80 of 8,105 pins over it at SS (worst
+  142.1 ps); the default flow's report lists them as not judged. Six tree
+  runs of the candidate have not yet given a tree that meets the limit
+  without a large hold repair (3,585 hold buffers against 852 in one run).
+- Not done: global route, routing, ECO, sign-off and power of release 1.2;
+  the metal-only stage and sign-off of release 1.2.1; the trunk and branch
+  spacing, judged at global route.
+
 ## Release 1.1 beside release 1.0
 
 Each column is one release run: `make signoff NUM_CORES=14
@@ -252,7 +283,9 @@ repository.
 
 It runs the reference model's tests, the unit testbenches, the four-state
 reset check and `signoff run signoff/balclutha_npu.toml --only
-lock,design,bench,mutants,coverage`. CI (`.ci/run`) adds the flow through
+lock,design,bench,mutants,coverage`, then the same model tests, smoke bench
+and four-state check on the copy that release 1.2.1's patches make
+(`make eco-test`) and its bench with the new tests (`make eco-bench`). CI (`.ci/run`) adds the flow through
 global placement with its checks, the floorplan and scan target check, and
 `signoff run --early` on the placed database. The flow through placement (8
 threads) runs beside the function checks (4 threads), so a CI run should
@@ -271,6 +304,10 @@ aim (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
     make slice-share    # share of the array's logic inside its region; make slice-image draws it
     make power-breakdown  # standard-cell power at TT over the frames, by unit and by kind (after make idle-ratio)
     make signoff        # the views, then the whole sign-off run beside the own checks (own-checks with liberty-check, clock-report, clock-layers, xcheck, check-floorplan; CHECK_JOBS at a time)
+    make signoff FLOW_VARIANT=r12  # the same for the release 1.2 candidate (spare cells); make spare-list lists its spares
+    make eco-src        # release 1.2.1: the patches in eco/ applied to a copy under build/eco/src
+    make eco-test eco-bench  # its model tests, smoke bench, four-state check and sign-off bench
+    make eco-synth      # its synthesis, as flow variant r121
 
 Results go to `build/`, which should be a link to a folder outside the
 checkout. Every result is rebuilt from committed files.
