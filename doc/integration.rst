@@ -116,6 +116,34 @@ Scan is full scan with eight chains, seven on ``clk`` and one on ``pclk``.
 ``scan_mode`` high holds the SRAM chip enables low. Both must be low in
 function. The SRAM contents are not on the chains.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 40 clusters of spare cells (``spareN_*``,
+the mix in the specification's floorplan section), so that a later change
+of function can be made in the metal layers alone. ``make spare-list``
+lists each one from the final database with its place, its connections and
+whether it is free. A change is made as release 1.2.1 makes its own:
+
+* The changed RTL, model and tests are a patch in ``eco/``, and the base's
+  sources stay as they are (``make eco-src`` applies the patches to a copy).
+* The patched RTL is synthesised with the base's script (``make
+  eco-synth``), and ``scripts/eco_patch.py map`` derives the edits from the
+  base's final netlist and that synthesis. It taps base nets that compute a
+  needed signal, maps the rest onto spare cell types, puts each gate and
+  register on the nearest free spare of its type (a register on a spare
+  flop of the right gated clock), and writes the edits as database
+  commands. ``eco_patch.py check`` proves the edited netlist equal to the
+  patched synthesis.
+* ``scripts/eco_apply.tcl`` applies the edits and fails if a cell is added
+  or removed. Only the changed nets are then routed, and the change has its
+  own sign-off configuration with a frozen table on the base.
+
+A spare flop keeps its scan connections when used, and its clock is the one
+that the base gave it, so a new register must find a spare on its unit's
+gated clock. The scan flop has only an inverted output. A spare gate whose
+inputs leave the tie net must have every input connected.
+
 Hand-off views
 --------------
 
