@@ -387,10 +387,19 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 40.48 mW; standard cells 20.159 mW over the frames (11.05% under 1.0); 8,487.9 um2; SLVT 3.0%; port skew 27.6 ps; detailed route 1 h 10 min, 0 violations
      - 65,291
+   * - release 1.2 candidate, tree runs 1 to 7 (spares; tree built to the 60 ps clock transition limit), one placement, 14 and 12 threads
+     - tree stage; runs 1 to 3 and 5 stopped on errors, 4 and 6 by hand, 7 went on to global routing; runs/release_1.2.rst
+     - 
+     - 
+     - 852 tree-stage hold buffers in release 1.1 against 3,585 (run 5) and 1,636 (run 7)
+     - 
+     - not run
+     - 84.0 um2 of spare cells (680 cells in 40 clusters)
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
 
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
-:doc:`eco`, :doc:`slices`, :doc:`power` and :doc:`release`.
+:doc:`eco`, :doc:`slices`, :doc:`power`, :doc:`release` and
+:doc:`release_1.2`.

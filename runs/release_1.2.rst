@@ -122,14 +122,26 @@ each change following from the one before:
        buffer pushed out of the macro band lands beside its driver; stopped
        by hand
    * - 7
-     - as 6, a net split once and a split buffer never split again
-     - see below
+     - as 6, a net split once and a split buffer never split again (flow
+       variant ``r12``, commit ``81fadab``, on the same placement)
+     - 16 repeaters in 12 nets, 35 splits, 222 cells resized, 54 drivers
+       still over (worst 245.9 ps, at a split buffer whose half of a branch
+       still spans a long wire); the second call reported none over, a
+       figure that the routed clock report must confirm. Timing repair
+       needed 1,636 hold buffers (release 1.1: 852). The run went on to
+       global routing
 
 The wire alone slews about 2.2 x 0.5 r c L^2 on the flow's clock estimate
 (33 ohm/um, 0.176 fF/um), 40 ps at 80 um, and an SRAM's clock pin can lie
 deep in the 84 um macro band, where no buffer can stand. That is the limit
 of the approach: where the legal spot nearest a clock pin is further than
-about 80 um of wire, no cell size meets 60 ps at SS.
+about 80 um of wire, no cell size meets 60 ps at SS. Splitting a branch's
+loads in halves does not shorten its wire when those loads are spread, as
+they are on the requantizer's branches. The next step is a tree whose
+branches the tree builder itself keeps short (smaller sink clusters and
+a cluster diameter, so that it balances what it builds), rather than
+repair after it, and clocks of the SRAM gates placed near their macros'
+pins.
 
 Release 1.2.1 sources
 ---------------------
