@@ -143,6 +143,43 @@ a cluster diameter, so that it balances what it builds), rather than
 repair after it, and clocks of the SRAM gates placed near their macros'
 pins.
 
+Global route and the trunk and branch spacing
+---------------------------------------------
+
+Run 7 went on to global routing with the double-spacing rule on the
+tree's 164 trunk and branch nets (``Clock wiring: CTS_NDR_6 on 164 trunk
+and branch nets``). Global routing used all 30 of its extra iterations and
+stopped with overflow (GRT-0116), 29 min 18 s at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release run)
+     - Run 7, trunk and branch spacing
+   * - Extra iterations
+     - 10 of 30
+     - 30 of 30
+   * - Overflow
+     - 0
+     - 4 (M4 2, M5 2)
+   * - Wire
+     - 753.4 mm
+     - 854.8 mm
+   * - Usage M2 / M3 / M4 / M5
+     - 42.1 / 43.2 / 36.9 / 25.4%
+     - 46.1 / 53.5 / 44.0 / 35.1%
+   * - Clock nets
+     - 739
+     - 820
+   * - Placement HPWL after the tree stage
+     - 529.4 mm
+     - 533.7 mm
+
+The placement wire differs by 0.8%, so the extra 101 mm and the overflow
+arose in global routing itself. The clock nets are held to M4 and M5, the
+layers that overflowed.
+
 Release 1.2.1 sources
 ---------------------
 
@@ -172,9 +209,8 @@ Release 1.2.1 sources
 Not run
 -------
 
-- No candidate run has reached global routing, so the trunk and branch
-  spacing has not been judged, and no run has a routed database, an ECO,
-  a sign-off verdict or a power figure.
+- No candidate run has a routed database, an ECO, a sign-off verdict or a
+  power figure.
 - The metal-only stage of release 1.2.1 (routing the changed nets with the
   other layers held) is not written, and its sign-off configuration
   (``signoff/balclutha_npu_r121.toml``) has not run beyond ``design`` and
