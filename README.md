@@ -62,9 +62,11 @@ release 1.2.1 sources are the patches in `eco/`. What stands
   142.1 ps); the default flow's report lists them as not judged. Six tree
   runs of the candidate have not yet given a tree that meets the limit
   without a large hold repair (3,585 hold buffers against 852 in one run).
-- Not done: global route, routing, ECO, sign-off and power of release 1.2;
-  the metal-only stage and sign-off of release 1.2.1; the trunk and branch
-  spacing, judged at global route.
+- The candidate's one global route, with double spacing on the tree's
+  trunk and branch nets, stopped with 4 overflows on M4 and M5 and 854.8 mm
+  of wire (release 1.1: 0 and 753.4 mm).
+- Not done: a routed release 1.2 database, its ECO, sign-off and power;
+  the metal-only stage and sign-off of release 1.2.1.
 
 ## Release 1.1 beside release 1.0
 
@@ -291,7 +293,8 @@ global placement with its checks, the floorplan and scan target check, and
 threads) runs beside the function checks (4 threads), so a CI run should
 take about as long as synthesis and placement of the full design. CI on the
 landing of commit `2dfa429` passed in 24 min 41 s, still over the 20-minute
-aim (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
+aim; with the release 1.2.1 checks added, `.ci/run` on a clean clone of
+`518b69f` with an empty home passed in 30 min 13 s (4 passed) beside a flow run (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
 33 min 10 s).
 
 ## Build
