@@ -293,9 +293,10 @@ global placement with its checks, the floorplan and scan target check, and
 threads) runs beside the function checks (4 threads), so a CI run should
 take about as long as synthesis and placement of the full design. CI on the
 landing of commit `2dfa429` passed in 24 min 41 s, still over the 20-minute
-aim; with the release 1.2.1 checks added, `.ci/run` on a clean clone of
-`518b69f` with an empty home passed in 30 min 13 s (4 passed) beside a flow run (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
-33 min 10 s).
+aim (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
+33 min 10 s). With the release 1.2.1 checks added, `.ci/run` on a clean
+clone of `518b69f` with an empty home passed (4 passed) in 30 min 13 s,
+beside a flow run of 12 threads.
 
 ## Build
 
