@@ -286,10 +286,10 @@ cell is split, its loads in two halves each behind a new buffer (one buffer
 half way for a single load), once after the tree builder and once after the
 adjustments below. The clock report fails on any pin over the limit.
 In release 1.1, 80 of its 8,105 tree pins in ``func`` at SS were over it,
-up to 142.1 ps at the GRU memory gate's clock input. Global routing gives
-the trunk and branch nets (those that drive only tree cells) the double
-spacing that the tree builder gives its root nets. Leaf nets keep the
-default rule, since their flops' pins sit on M1 in crowded rows. Once it stands, the scan chains are put in order of
+up to 142.1 ps at the GRU memory gate's clock input. Double spacing on the
+trunk and branch nets (those that drive only tree cells) was tried at
+global route and is not used: with the clock nets held to M4 and M5 it
+overflowed both layers (``runs/release_1.2.rst``). Once it stands, the scan chains are put in order of
 clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
 none ending on a synchroniser's first stage), so that a shift path mostly
 joins two flops of one leaf. A chain's first flop is a port register

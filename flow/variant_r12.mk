@@ -29,8 +29,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SRAM_GATE_MAX_SLEW = 60
 
 # ROUTING
-# Double spacing on the tree's trunk and branch nets (flow/pre_grt.tcl)
-export CLOCK_NDR = 1
+# Double spacing on the tree's trunk and branch nets (flow/pre_grt.tcl) is
+# off: on M4 and M5 alone it overflowed global routing (runs/release_1.2.rst)
+export CLOCK_NDR = 0
 
 # ECO
 # Signal slew margin of the recovery: 10% under the kit's 320 ps limit

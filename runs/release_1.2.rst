@@ -176,9 +176,34 @@ stopped with overflow (GRT-0116), 29 min 18 s at 12 threads:
      - 529.4 mm
      - 533.7 mm
 
-The placement wire differs by 0.8%, so the extra 101 mm and the overflow
-arose in global routing itself. The clock nets are held to M4 and M5, the
-layers that overflowed.
+The placement wire differs by 0.8%, so the extra wire and the overflow
+arose in global routing itself. The same tree-stage database routed
+globally without the rule (variant ``r12nondr``, 8 threads) ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7 with the rule
+     - Run 7 without it
+   * - Extra iterations
+     - 30 of 30
+     - 12 of 30
+   * - Overflow
+     - 4 (M4 2, M5 2)
+     - 0
+   * - Wire
+     - 854.8 mm
+     - 776.8 mm
+   * - Usage M2 / M3 / M4 / M5
+     - 46.1 / 53.5 / 44.0 / 35.1%
+     - 42.7 / 43.8 / 37.3 / 26.9%
+
+The clock nets are held to M4 and M5, and with double spacing the 164
+trunk and branch nets took more of those layers than global routing could
+give, so it detoured signal nets by 78 mm and still overflowed. The rule is
+therefore not used: variant ``r12`` sets ``CLOCK_NDR = 0``, and the step
+stays in ``flow/pre_grt.tcl`` for a tree whose trunks may use more layers.
 
 Release 1.2.1 sources
 ---------------------

@@ -62,9 +62,10 @@ release 1.2.1 sources are the patches in `eco/`. What stands
   142.1 ps); the default flow's report lists them as not judged. Six tree
   runs of the candidate have not yet given a tree that meets the limit
   without a large hold repair (3,585 hold buffers against 852 in one run).
-- The candidate's one global route, with double spacing on the tree's
-  trunk and branch nets, stopped with 4 overflows on M4 and M5 and 854.8 mm
-  of wire (release 1.1: 0 and 753.4 mm).
+- Double spacing on the tree's trunk and branch nets was judged at global
+  route on one tree-stage database: with it, 4 overflows on M4 and M5 and
+  854.8 mm of wire; without it, no overflow and 776.8 mm (release 1.1:
+  753.4 mm). The candidate leaves it off.
 - Not done: a routed release 1.2 database, its ECO, sign-off and power;
   the metal-only stage and sign-off of release 1.2.1.
 
