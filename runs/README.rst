@@ -395,6 +395,14 @@ detailed routing and DRC were not run at this point of the flow.
      - 
      - not run
      - 84.0 um2 of spare cells (680 cells in 40 clusters)
+   * - release 1.2 candidate, run 7's tree routed globally with and without double spacing on trunk and branch nets (12 and 8 threads)
+     - global route; with the rule GRT-0116 after 30 extra iterations, without it clean after 12; runs/release_1.2.rst
+     - 
+     - 
+     - 
+     - 4 (M4, M5) with the rule, 0 without
+     - not run
+     - wire 854.8 mm with the rule, 776.8 mm without (release 1.1: 753.4 mm)
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
