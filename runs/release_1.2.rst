@@ -205,6 +205,12 @@ give, so it detoured signal nets by 78 mm and still overflowed. The rule is
 therefore not used: variant ``r12`` sets ``CLOCK_NDR = 0``, and the step
 stays in ``flow/pre_grt.tcl`` for a tree whose trunks may use more layers.
 
+The run without the rule went on through the global-route stage's repairs
+(43 min 17 s): setup repair ended at -14.3 ps (endpoint
+``u_core.u_array.g_column[4].drain_q[28]``, release 1.1: +3.8 ps), with 193
+hold buffers (release 1.1: 113) and no slew or capacitance miss after its
+first repair round. It was not routed in detail.
+
 Release 1.2.1 sources
 ---------------------
 
