@@ -52,8 +52,8 @@ set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # TEST INPUTS
-# Only the flow times these, where it leaves them free. They fan out to every
-# scan cell and clock gate and take the budget of a stream input.
+# Timed in the shift mode and in the flow, where they are free. They fan out
+# to every scan cell and clock gate and take the budget of a stream input.
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 

@@ -6,19 +6,20 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # Function holds both test inputs low. The flow reads this file with
 # FREE_TEST_INPUTS set in its environment, which leaves them free so that the
 # scan enable tree and the shift paths are timed and repaired as well. A
-# sign-off session (SIGNOFF_MODE set) always holds them.
+# sign-off session (SIGNOFF_MODE set) in this mode always holds them.
 if {[info exists ::env(SIGNOFF_MODE)] || ![info exists ::env(FREE_TEST_INPUTS)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 } else {
     # With the test inputs free, their paths would be timed at 1 GHz, where
-    # they never switch. They change only in the shift mode at the 10 ns scan
-    # clock, which sign-off times in shift.sdc, so the flow gives them ten
-    # clk cycles and leaves the buffering of the enable tree to that budget.
+    # they never switch. They change only at the 10 ns scan clock, where the
+    # shift mode times them (shift.sdc), so the flow gives them ten clk cycles
+    # and leaves the buffering of the enable tree to that budget.
     set_multicycle_path -setup 10 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
     set_multicycle_path -hold 9 -from [get_ports {scan_en scan_mode}] -to [get_clocks clk]
     # Their paths into pclk registers would be timed against the nearest pclk
-    # edge after a clk edge. Shift times them at 10 ns on both clocks.
+    # edge after a clk edge, 1 ns. The flow leaves them untimed and unrepaired;
+    # the shift mode times them at 10 ns.
     set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 }
 

@@ -3,10 +3,13 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # TEST INPUTS
-# Shift holds the scan enable and the test mode high, so every clock gate is
-# open and the SRAM chip enables are held low.
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+# scan_en and scan_mode are left free here, so that this mode times every
+# path that starts at them: the scan enables behind the per-chain buffers,
+# the test enables of the unit and SRAM clock gates, and scan_mode into the
+# SRAM chip-enable holds, into clk and pclk registers alike, setup and hold,
+# against the 10 ns scan clock at which they switch. Their budget is set in
+# common.sdc. With both free, the shift paths and the capture paths are timed
+# here side by side.
 
 source [file join [file dirname [info script]] common.sdc]
 

@@ -1,5 +1,5 @@
 diff --git a/rtl/balclutha_npu.sv b/rtl/balclutha_npu.sv
-index 2b0b558..316c147 100644
+index c30ccb5..544fcee 100644
 --- a/rtl/balclutha_npu.sv
 +++ b/rtl/balclutha_npu.sv
 @@ -107,6 +107,7 @@ module balclutha_npu #(
@@ -8,39 +8,39 @@ index 2b0b558..316c147 100644
    logic         map_error;
 +  logic         map_overrun;
    logic         ctrl_enable;
-   logic         clear_pending;
-   logic         hidden_valid;
-@@ -140,6 +141,7 @@ module balclutha_npu #(
-     .frame_lock     (frame_lock),
-     .frame_start    (frame_start),
+   logic         clear_request;
+   logic         take_ready;
+@@ -143,6 +144,7 @@ module balclutha_npu #(
+     .take_ready     (take_ready),
+     .frame_take     (frame_take),
      .map_error      (map_error),
 +    .map_overrun    (map_overrun),
      .desc_error     (desc_error),
      .hidden_written (hidden_written),
      .map_seen       (map_seen),
-@@ -180,6 +182,7 @@ module balclutha_npu #(
+@@ -183,6 +185,7 @@ module balclutha_npu #(
      .frame_lock      (frame_lock),
-     .access_busy     (access_busy),
+     .window_busy     (window_busy),
      .map_error       (map_error),
 +    .map_overrun     (map_overrun),
      .map_we          (unpack_we),
      .map_buffer      (unpack_buffer),
      .map_addr        (unpack_addr),
 diff --git a/rtl/npu_regs.sv b/rtl/npu_regs.sv
-index 7c3507e..16901df 100644
+index e37e0a9..5d7412e 100644
 --- a/rtl/npu_regs.sv
 +++ b/rtl/npu_regs.sv
-@@ -18,6 +18,7 @@ module npu_regs #(
-   input  logic         frame_lock,
-   input  logic         frame_start,
+@@ -19,6 +19,7 @@ module npu_regs #(
+   input  logic         take_ready,
+   input  logic         frame_take,
    input  logic         map_error,
 +  input  logic         map_overrun,
    input  logic         desc_error,
    input  logic         hidden_written,
    input  logic         map_seen,
-@@ -72,8 +73,8 @@ module npu_regs #(
-   logic        enable_q;
-   logic        clear_pending_q;
+@@ -75,8 +76,8 @@ module npu_regs #(
+   logic        clear_write;
+   logic        clear_taken;
    logic        hidden_valid_q;
 -  logic [2:0]  irq_status_q;
 -  logic [2:0]  irq_enable_q;
@@ -49,17 +49,17 @@ index 7c3507e..16901df 100644
    logic        irq_q;
    logic [31:0] frame_count_q;
    logic [31:0] frame_cycles_q;
-@@ -121,7 +122,7 @@ module npu_regs #(
+@@ -124,7 +125,7 @@ module npu_regs #(
  
    // CLOCK GATES
    assign regs_enable = rst | access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q |
--                       frame_start | map_error | desc_error | hidden_written | frame_done;
-+                       frame_start | map_error | map_overrun | desc_error | hidden_written | frame_done;
+-                       take_ready | map_error | desc_error | hidden_written | frame_done;
++                       take_ready | map_error | map_overrun | desc_error | hidden_written | frame_done;
    assign staging_enable = rst | staging_write;
  
    npu_clock_gate u_regs_gate (
-@@ -168,8 +169,8 @@ module npu_regs #(
-   assign access_busy = access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q;
+@@ -173,8 +174,8 @@ module npu_regs #(
+   assign window_busy = (|wmem_ce_q) | read_pending_q;
  
    // CONTROL AND INTERRUPT
 -  logic [2:0] irq_status_d;
@@ -69,7 +69,7 @@ index 7c3507e..16901df 100644
    logic       ctrl_write;
    logic       irq_status_write;
    logic       irq_enable_write;
-@@ -181,12 +182,12 @@ module npu_regs #(
+@@ -189,12 +190,12 @@ module npu_regs #(
    always_comb begin
      irq_status_d = irq_status_q;
      if (irq_status_write) begin
@@ -85,7 +85,7 @@ index 7c3507e..16901df 100644
      end
    end
  
-@@ -291,8 +292,8 @@ module npu_regs #(
+@@ -298,8 +299,8 @@ module npu_regs #(
        3'd1: base_rdata = {8'd0, 8'd8, 8'd4, 8'(COLUMNS)};
        3'd2: base_rdata = {30'd0, clear_pending_q, enable_q};
        3'd3: base_rdata = {29'd0, hidden_valid_q, map_seen & ~clear_pending_q, frame_lock};
@@ -97,18 +97,18 @@ index 7c3507e..16901df 100644
        default: base_rdata = frame_cycles_q;
      endcase
 diff --git a/rtl/npu_unpack.sv b/rtl/npu_unpack.sv
-index 5b68171..35ec293 100644
+index e2e0c55..668757e 100644
 --- a/rtl/npu_unpack.sv
 +++ b/rtl/npu_unpack.sv
 @@ -15,6 +15,7 @@ module npu_unpack (
    input  logic         frame_lock,
-   input  logic         access_busy,
+   input  logic         window_busy,
    output logic         map_error,
 +  output logic         map_overrun,
  
    output logic         map_we,
    output logic [1:0]   map_buffer,
-@@ -35,6 +36,7 @@ module npu_unpack (
+@@ -37,6 +38,7 @@ module npu_unpack (
    logic         unpack_clk;
    logic         unpack_enable;
    logic         valid_seen_q;
@@ -116,7 +116,7 @@ index 5b68171..35ec293 100644
  
    // STREAM STATE
    logic         ready_q;
-@@ -43,6 +45,8 @@ module npu_unpack (
+@@ -45,6 +47,8 @@ module npu_unpack (
    logic         keep_q;            // ENABLE sample for the final beat
    logic [63:0]  low_half_q;
    logic         map_error_q;
@@ -125,7 +125,7 @@ index 5b68171..35ec293 100644
  
    // WRITE STAGE
    logic         write_valid_q;
-@@ -67,8 +71,10 @@ module npu_unpack (
+@@ -69,8 +73,10 @@ module npu_unpack (
      valid_seen_q <= map_tvalid;
    end
  
@@ -137,15 +137,15 @@ index 5b68171..35ec293 100644
  
    npu_clock_gate u_unpack_gate (
      .clk         (clk),
-@@ -79,7 +85,6 @@ module npu_unpack (
+@@ -81,7 +87,6 @@ module npu_unpack (
  
    // BEAT ACCOUNTING
    logic       accept;
 -  logic       final_beat;
    logic       early_last;
    logic       missing_last;
-   logic       map_kept;
-@@ -120,6 +125,8 @@ module npu_unpack (
+   logic       final_ready;
+@@ -126,6 +131,8 @@ module npu_unpack (
        resync_q <= 1'b0;
        keep_q <= 1'b0;
        map_error_q <= 1'b0;
@@ -154,7 +154,7 @@ index 5b68171..35ec293 100644
      end else begin
        ready_q <= ready_d;
        beat_q <= beat_d;
-@@ -128,11 +135,14 @@ module npu_unpack (
+@@ -134,11 +141,14 @@ module npu_unpack (
          keep_q <= ctrl_enable;
        end
        map_error_q <= early_last | missing_last;

@@ -24,7 +24,7 @@ index f61239a..86ca009 100644
      ]
    },
 diff --git a/tb/balclutha_npu_tb.sv b/tb/balclutha_npu_tb.sv
-index 5c3f0e1..4b10824 100644
+index 0c2e554..cb14b16 100644
 --- a/tb/balclutha_npu_tb.sv
 +++ b/tb/balclutha_npu_tb.sv
 @@ -29,6 +29,7 @@ module balclutha_npu_tb;
@@ -71,7 +71,7 @@ index 5c3f0e1..4b10824 100644
      apb_write(IRQ_ENABLE_ADDR, 0);
      apb_write(IRQ_STATUS_ADDR, 32'hFFFFFFFF);
      apb_expect(IRQ_STATUS_ADDR, 0, "IRQ_STATUS");
-@@ -1849,6 +1850,515 @@ module balclutha_npu_tb;
+@@ -1852,6 +1853,515 @@ module balclutha_npu_tb;
      run_case();
    endtask
  
@@ -587,7 +587,7 @@ index 5c3f0e1..4b10824 100644
    // TEST SELECTION
    // A run may name several tests, separated by commas. Each starts from its own reset.
    initial begin
-@@ -1882,6 +2392,12 @@ module balclutha_npu_tb;
+@@ -1885,6 +2395,12 @@ module balclutha_npu_tb;
          "enable":      test_enable();
          "scan_hold":   test_scan_hold();
          "cases":       test_cases();

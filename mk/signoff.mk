@@ -48,7 +48,8 @@ clock-share:
 # CLOCK REPORT
 # Arrivals by clock gate, at the SRAM clock pins and at the port registers,
 # in a session for each mode and corner. It fails where a pin of the tree
-# slews past the SDC's clock transition limit.
+# slews past the SDC's clock transition limit, on every flow; every mode and
+# corner is still reported before it fails.
 CLOCK_DIR := $(CHECK_DIR)/clock
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= slow fast
@@ -56,18 +57,21 @@ CLOCK_CORNERS ?= slow fast
 clock-report:
 	rm -rf $(CLOCK_DIR)
 	mkdir -p $(CLOCK_DIR)
+	status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    $(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_$${mode}_$${corner} \
 	      CHECK_SPEF=$(abspath $(SIGNOFF_SPEF)) CLOCK_SDC=$(abspath constraints/$${mode}.sdc) \
-	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DIR=$(abspath $(CLOCK_DIR)) || exit 1; \
+	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_DIR=$(abspath $(CLOCK_DIR)) || status=1; \
 	  done; \
-	done
+	done; \
 	{ echo "| Mode | Corner | Clock | Sinks | Groups | Mean (ps) | Max (ps) | Skew (ps) | Port register furthest from the mean (ps) | Worst clock slew (ps) |"; \
 	  echo "|---|---|---|---|---|---|---|---|---|---|"; \
 	  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do cat $(CLOCK_DIR)/$${mode}_$${corner}.summary || exit 1; done; done; \
-	} > $(CLOCK_DIR)/summary.md
-	cat $(CLOCK_DIR)/summary.md
+	} > $(CLOCK_DIR)/summary.md || status=1; \
+	cat $(CLOCK_DIR)/summary.md; \
+	grep "pins of the tree" $(CLOCK_DIR)/*.rpt; \
+	exit $$status
 
 slice-check:
 	$(CHECK_RUN) RUN_SCRIPT=$(CURDIR)/scripts/slice_check.tcl RUN_LOG_NAME_STEM=slice_check \

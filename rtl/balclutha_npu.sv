@@ -64,7 +64,7 @@ module balclutha_npu #(
   logic        access_done;
   logic        access_error;
   logic [31:0] access_rdata;
-  logic        access_busy;
+  logic        window_busy;
 
   npu_apb_bridge u_bridge (
     .pclk         (pclk),
@@ -108,7 +108,9 @@ module balclutha_npu #(
   logic [31:0]  frame_cycles;
   logic         map_error;
   logic         ctrl_enable;
-  logic         clear_pending;
+  logic         clear_request;
+  logic         take_ready;
+  logic         frame_take;
   logic         hidden_valid;
   logic [767:0] descriptors;
 
@@ -136,9 +138,10 @@ module balclutha_npu #(
     .access_done    (access_done),
     .access_error   (access_error),
     .access_rdata   (access_rdata),
-    .access_busy    (access_busy),
+    .window_busy    (window_busy),
     .frame_lock     (frame_lock),
-    .frame_start    (frame_start),
+    .take_ready     (take_ready),
+    .frame_take     (frame_take),
     .map_error      (map_error),
     .desc_error     (desc_error),
     .hidden_written (hidden_written),
@@ -146,7 +149,7 @@ module balclutha_npu #(
     .frame_done     (frame_done),
     .frame_cycles   (frame_cycles),
     .ctrl_enable    (ctrl_enable),
-    .clear_pending  (clear_pending),
+    .clear_request  (clear_request),
     .hidden_valid   (hidden_valid),
     .descriptors    (descriptors),
     .irq            (irq),
@@ -175,15 +178,17 @@ module balclutha_npu #(
     .map_tdata       (map_tdata),
     .map_tlast       (map_tlast),
     .ctrl_enable     (ctrl_enable),
-    .clear_pending   (clear_pending),
+    .clear_request   (clear_request),
     .hidden_valid    (hidden_valid),
     .frame_lock      (frame_lock),
-    .access_busy     (access_busy),
+    .window_busy     (window_busy),
     .map_error       (map_error),
     .map_we          (unpack_we),
     .map_buffer      (unpack_buffer),
     .map_addr        (unpack_addr),
     .map_wdata       (unpack_wdata),
+    .take_ready      (take_ready),
+    .frame_take      (frame_take),
     .start_pending   (start_pending),
     .frame_start     (frame_start),
     .current_buffer  (current_buffer),

@@ -13,10 +13,11 @@ module npu_regs #(
   output logic         access_done,
   output logic         access_error,
   output logic [31:0]  access_rdata,
-  output logic         access_busy,
+  output logic         window_busy,
 
   input  logic         frame_lock,
-  input  logic         frame_start,
+  input  logic         take_ready,
+  input  logic         frame_take,
   input  logic         map_error,
   input  logic         desc_error,
   input  logic         hidden_written,
@@ -25,7 +26,7 @@ module npu_regs #(
   input  logic [31:0]  frame_cycles,
 
   output logic         ctrl_enable,
-  output logic         clear_pending,
+  output logic         clear_request,
   output logic         hidden_valid,
   output logic [767:0] descriptors,
   output logic         irq,
@@ -71,6 +72,8 @@ module npu_regs #(
   // REGISTERS
   logic        enable_q;
   logic        clear_pending_q;
+  logic        clear_write;
+  logic        clear_taken;
   logic        hidden_valid_q;
   logic [2:0]  irq_status_q;
   logic [2:0]  irq_enable_q;
@@ -121,7 +124,7 @@ module npu_regs #(
 
   // CLOCK GATES
   assign regs_enable = rst | access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q |
-                       frame_start | map_error | desc_error | hidden_written | frame_done;
+                       take_ready | map_error | desc_error | hidden_written | frame_done;
   assign staging_enable = rst | staging_write;
 
   npu_clock_gate u_regs_gate (
@@ -165,7 +168,9 @@ module npu_regs #(
     end
   end
 
-  assign access_busy = access_valid | stage_valid_q | (|wmem_ce_q) | read_pending_q | response_valid_q;
+  // A weight-window access owns the weight macros from the edge that performs it to the
+  // edge that registers its read data; the frame start waits for it.
+  assign window_busy = (|wmem_ce_q) | read_pending_q;
 
   // CONTROL AND INTERRUPT
   logic [2:0] irq_status_d;
@@ -177,6 +182,9 @@ module npu_regs #(
   assign ctrl_write = base_write & base_index == 3'd2;
   assign irq_status_write = base_write & base_index == 3'd4;
   assign irq_enable_write = base_write & base_index == 3'd5;
+  assign clear_write = ctrl_write & stage_wdata_q[1];
+  // The edge that takes a frame takes the clear, a clear performed at that edge included.
+  assign clear_taken = frame_take & (clear_pending_q | clear_write);
 
   always_comb begin
     irq_status_d = irq_status_q;
@@ -204,15 +212,14 @@ module npu_regs #(
       if (ctrl_write) begin
         enable_q <= stage_wdata_q[0];
       end
-      // A clear written in the cycle of a frame start is kept for the next frame.
-      if (ctrl_write && stage_wdata_q[1]) begin
-        clear_pending_q <= 1'b1;
-      end else if (frame_start) begin
+      if (frame_take) begin
         clear_pending_q <= 1'b0;
+      end else if (clear_write) begin
+        clear_pending_q <= 1'b1;
       end
       if (hidden_written) begin
         hidden_valid_q <= 1'b1;
-      end else if (frame_start && clear_pending_q) begin
+      end else if (clear_taken) begin
         hidden_valid_q <= 1'b0;
       end
       irq_status_q <= irq_status_d;
@@ -226,7 +233,7 @@ module npu_regs #(
   end
 
   assign ctrl_enable = enable_q;
-  assign clear_pending = clear_pending_q;
+  assign clear_request = clear_pending_q | clear_write;
   assign hidden_valid = hidden_valid_q;
   assign irq = irq_q;
 

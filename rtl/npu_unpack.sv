@@ -10,10 +10,10 @@ module npu_unpack (
   input  logic         map_tlast,
 
   input  logic         ctrl_enable,
-  input  logic         clear_pending,
+  input  logic         clear_request,
   input  logic         hidden_valid,
   input  logic         frame_lock,
-  input  logic         access_busy,
+  input  logic         window_busy,
   output logic         map_error,
 
   output logic         map_we,
@@ -21,6 +21,8 @@ module npu_unpack (
   output logic [7:0]   map_addr,
   output logic [127:0] map_wdata,
 
+  output logic         take_ready,
+  output logic         frame_take,
   output logic         start_pending,
   output logic         frame_start,
   output logic [1:0]   current_buffer,
@@ -82,6 +84,7 @@ module npu_unpack (
   logic       final_beat;
   logic       early_last;
   logic       missing_last;
+  logic       final_ready;
   logic       map_kept;
   logic [8:0] beat_d;
   logic       resync_d;
@@ -92,7 +95,10 @@ module npu_unpack (
   assign final_beat = beat_q == FINAL_BEAT;
   assign early_last = accept & ~resync_q & map_tlast & ~final_beat;
   assign missing_last = accept & ~resync_q & ~map_tlast & final_beat;
-  assign map_kept = accept & ~resync_q & map_tlast & final_beat & keep_q;
+  // final_ready comes from flops alone, so that it can open the u_regs clock gate for the
+  // edge that may take the map.
+  assign final_ready = ready_q & ~resync_q & final_beat & keep_q;
+  assign map_kept = map_tvalid & map_tlast & final_ready;
 
   always_comb begin
     beat_d = beat_q;
@@ -176,8 +182,10 @@ module npu_unpack (
   assign previous_buffer = previous_q;
 
   // FRAME START
-  // The start waits for any register access in flight. This frees the weight macros and
-  // keeps CTRL.CLEAR_STATE stable between the sample below and the frame start.
+  // The edge that keeps the map takes the frame: it locks the frame, takes a pending clear
+  // (one performed at this edge included) and samples the previous-map and hidden-state
+  // flags. The start itself waits only for a weight-window access in flight, which still
+  // owns the weight macros.
   always_ff @(posedge unpack_clk) begin
     if (rst) begin
       start_pending_q <= 1'b0;
@@ -191,17 +199,17 @@ module npu_unpack (
       end else if (frame_start_q) begin
         start_pending_q <= 1'b0;
       end
-      frame_start_q <= start_pending_q & ~frame_start_q & ~access_busy;
-      if (start_pending_q && !frame_start_q && !access_busy) begin
-        previous_valid_q <= map_seen_q & ~clear_pending;
-        hidden_zero_q <= ~hidden_valid | clear_pending;
-      end
-      if (frame_start_q) begin
+      frame_start_q <= start_pending_q & ~frame_start_q & ~window_busy;
+      if (map_kept) begin
+        previous_valid_q <= map_seen_q & ~clear_request;
+        hidden_zero_q <= ~hidden_valid | clear_request;
         map_seen_q <= 1'b1;
       end
     end
   end
 
+  assign take_ready = final_ready;
+  assign frame_take = map_kept;
   assign start_pending = start_pending_q;
   assign frame_start = frame_start_q;
   assign previous_valid = previous_valid_q;

@@ -327,9 +327,7 @@ foreach clock $clocks {
 }
 close $rows
 puts "Clock report written to $report_dir/${mode}_$corner.rpt"
-if { [llength $slews_over] && ![info exists ::env(CLOCK_SLEW_MARGIN)] } {
-  puts "NOT JUDGED: [llength $slews_over] clock pins over the clock transition limit; this flow does not build its tree to it (flow variant r12 does)"
-} elseif { [llength $slews_over] } {
+if { [llength $slews_over] } {
   utl::error CHK 10 [format "FAIL %d clock pins slew past %.1f ps in %s at %s, worst %.1f ps at %s" \
     [llength $slews_over] $::clock_max_transition $mode $corner [lindex $slews_over 0 1] [lindex $slews_over 0 0]]
 }

@@ -1229,9 +1229,9 @@ module balclutha_npu_tb;
       fail("irq stays high after DESC_ERROR is cleared");
   endtask
 
-  // A read taken before the lock has its response registered one cycle later (three for a weight-window read), and
-  // the frame start waits for it. A STATUS read with BUSY clear may therefore delay the start by one cycle at most,
-  // and a window read that completes normally by three.
+  // Only a weight-window access taken before the lock may delay the frame start, by three cycles at most, because
+  // the frame's first weight read waits for it. A STATUS read or a refused access never moves the start. Each swept
+  // frame takes a clear written before its map, so a STATUS read that sees BUSY sees PREV_MAP_VALID as well.
   task automatic test_lock_start();
     logic [31:0] value;
     int          status;
@@ -1263,6 +1263,7 @@ module balclutha_npu_tb;
       seen[outcome] = 0;
     for (int beat_delay = 1; beat_delay <= 12; beat_delay++)
       for (int kind = 1; kind <= 2; kind++) begin
+        apb_write(CTRL_ADDR, ENABLE | CLEAR_STATE);
         lock_start_step(kind, beat_delay, slip, value, status);
         what = kind == 1 ? $sformatf("STATUS read (BUSY %b)", value[0]) : "window read";
         in_lock = kind == 1 ? value[0] : status == SLVERR;
@@ -1271,8 +1272,10 @@ module balclutha_npu_tb;
           fail($sformatf("%s completes with %s", what, status_name(status)));
         if (slip < 0 || slip > 3)
           fail($sformatf("%s at the frame start moves the start by %0d cycles", what, slip));
-        if (!in_lock && slip > (kind == 1 ? 1 : 3))
-          fail($sformatf("%s taken before the lock delays the frame start by %0d cycles", what, slip));
+        if ((kind == 1 || in_lock) && slip != 0)
+          fail($sformatf("%s near the frame start delays the frame start by %0d cycles", what, slip));
+        if (kind == 1 && value[0] && !value[1])
+          fail("a STATUS read sees BUSY without PREV_MAP_VALID after the frame start took a clear");
         seen[2 * kind - 2 + int'(in_lock)] = 1;
       end
     if (!(seen[0] && seen[1] && seen[2] && seen[3]))
