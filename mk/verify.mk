@@ -10,9 +10,9 @@ TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 SRAM_MODELS := $(wildcard tb/models/*.sv)
 
 .PHONY: test model-test cases-check unit unit-array unit-requant unit-gru unit-core unit-smoke \
-  xcheck bench-signoff
+  xcheck bench-signoff frame-start
 
-test: model-test unit xcheck bench-signoff eco-test eco-bench
+test: model-test unit frame-start xcheck bench-signoff eco-test eco-bench
 
 model-test:
 	python3 -m pytest model -q
@@ -60,3 +60,20 @@ unit-smoke:
 	$(VERILATOR) --top-module balclutha_npu_smoke_tb -Mdir $(UNIT)/smoke tb/unit/balclutha_npu_smoke_tb.sv $(TOP_RTL) $(SRAM_MODELS) $(ICG_MODEL)
 	$(UNIT)/smoke/Vbalclutha_npu_smoke_tb | tee $(UNIT)/smoke.log
 	@grep -q "^PASS" $(UNIT)/smoke.log
+
+# FRAME START
+# Accesses performed at each edge around the last map beat, at eight and six columns.
+# FRAME_START_RTL names another copy of the sources to run the bench on.
+FRAME_START_RTL ?= rtl
+FRAME_START_COLUMNS := 8 6
+FRAME_START_FILES := $(patsubst rtl/%,$(FRAME_START_RTL)/%,$(TOP_RTL))
+
+frame-start: $(addprefix frame-start-,$(FRAME_START_COLUMNS))
+
+frame-start-%:
+	@mkdir -p build/verif
+	$(VERILATOR) -GCOLUMNS=$* --top-module balclutha_npu_frame_start_tb -Mdir build/verif/frame_start_$* \
+	  verif/balclutha_npu_frame_start_tb.sv $(FRAME_START_FILES) $(SRAM_MODELS) $(ICG_MODEL) \
+	  > build/verif/frame_start_$*.build.log 2>&1 || { cat build/verif/frame_start_$*.build.log; exit 1; }
+	build/verif/frame_start_$*/Vbalclutha_npu_frame_start_tb | tee build/verif/frame_start_$*.log
+	@grep -qx "FRAME START PASS" build/verif/frame_start_$*.log && ! grep -q "^FAIL" build/verif/frame_start_$*.log
