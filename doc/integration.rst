@@ -25,6 +25,8 @@ Clocks and resets
 * ``rst_n`` and ``presetn`` may be asserted asynchronously, each for at least
   4 ``pclk`` cycles (40 ns), and are released inside through synchronisers.
   Either may be asserted alone. After power-up both must be asserted together.
+  The result stream's consumer is reset with ``rst_n``, because a packet that
+  ``rst_n`` cuts short ends without ``res_tlast``.
 
 Port timing
 -----------
@@ -64,9 +66,12 @@ Software sequence
    descriptors.
 2. Set IRQ_ENABLE, then CTRL.ENABLE. Maps that arrive while ENABLE is clear are
    dropped whole, so the first frame uses a complete set of weights.
-3. On each ``irq``, read IRQ_STATUS, clear the bits by writing ones, and take
-   the 28 result beats from the result stream. FRAME_CYCLES gives the latency
-   of the last frame.
+3. Take the 28 result beats of each frame as they come, into a FIFO or a DMA
+   channel that is ready before the frame. FRAME_DONE is set only after the
+   last beat has been transferred, so a consumer that waits for ``irq`` before
+   taking the beats deadlocks. On each ``irq``, which reports the frame after
+   its last beat, read IRQ_STATUS and clear the bits by writing ones.
+   FRAME_CYCLES gives the latency of the last frame.
 4. To reload weights, clear CTRL.ENABLE, wait for STATUS.BUSY to fall, load,
    and set ENABLE again. Write CTRL.CLEAR_STATE to restart the GRU state at the
    next frame.
@@ -105,8 +110,10 @@ back-to-back frames, extracted parasitics):
 
 The SRAMs are the kit's fakeram abstractions: their LEF and Liberty give
 pins, blockages, a typical timing view and stated power, and no layout.
-The block's constraints time them with that typical view at every corner,
-with a 10% derate on the macros (5% on the standard cells and nets).
+The total power and the IR drop above rest on that stated power, so they are
+estimates. The block's constraints time the SRAMs with the typical view at
+every corner, with a 10% derate on the macros (5% on the standard cells and
+nets).
 
 Test
 ----

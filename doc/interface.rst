@@ -156,10 +156,13 @@ The unpacker pairs beats into 128-bit map words. Word address
 ``receiver * 64 + row * 2 + (bin >= 16)`` holds bin ``b`` in bits
 ``[8(b%16)+7 : 8(b%16)]``, so the even beat of a pair forms the low half.
 
-Accepting beat 383 with ``map_tlast`` high and CTRL.ENABLE set starts a frame
-at once. ``map_tready`` is held low on the 384th beat of a map until the engine
-is idle and every result beat of the previous frame has been transferred. The
-first 383 beats of a map are taken while a frame runs, at one beat per cycle.
+The ``clk`` edge that transfers beat 383 of a kept map, with ``map_tlast``
+high, takes the frame. STATUS.BUSY rises and the frame is locked at that edge,
+and the frame starts at the next edge unless a weight-window access delays it
+(Result stream). ``map_tready`` is held low on the 384th beat of a map until
+the engine is idle and every result beat of the previous frame has been
+transferred. The first 383 beats of a map are taken while a frame runs, at one
+beat per cycle.
 
 Malformed maps:
 
@@ -174,9 +177,10 @@ Malformed maps:
 The hold applies to the 384th beat whether or not it carries ``map_tlast``.
 While CTRL.ENABLE is clear, a complete map is accepted without the hold on its
 last beat, and dropped without rotation and without an error. CTRL.ENABLE is
-sampled in every cycle in which the 384th beat waits, and the last sample
-decides whether the map is kept, so a beat held while ENABLE is cleared is
-taken in the next cycle and dropped.
+sampled in every cycle in which the 384th beat waits. The map is kept when
+CTRL.ENABLE was set in the cycle before its 384th beat is transferred, the
+sample that the hold decision also uses, so a beat held while ENABLE is
+cleared is taken in the next cycle and dropped.
 
 Result stream
 -------------
@@ -199,19 +203,31 @@ A frame that completes sends 28 beats, with ``res_tlast`` on beat 27.
 With the standard network of seven layers and ``res_tready`` held high, the
 last result beat is accepted exactly 8,417 cycles after the last map beat
 (eight columns). The design is cycle-exact, so any other count is a fault.
+A weight-window access taken before the lock can delay the frame by up to 2
+cycles, because the frame start waits until the access has released the
+weight memory. A read performed at the edge that takes the frame delays it by
+2 cycles, and a commit at that edge or a read one edge earlier by 1. No other
+access moves the frame.
 
-After the last beat is transferred, IRQ_STATUS.FRAME_DONE is set, FRAME_COUNT
-increments and FRAME_CYCLES takes the count of ``clk`` cycles from the
-acceptance of the last map beat to the acceptance of the last result beat
-(both edges counted once, so a frame that starts at edge ``a`` and ends at
-edge ``b`` reads ``b - a``).
+At the ``clk`` edge after the last beat is transferred, IRQ_STATUS.FRAME_DONE
+is set, FRAME_COUNT increments and FRAME_CYCLES takes the count of ``clk``
+cycles from the acceptance of the last map beat to the acceptance of the last
+result beat (both edges counted once, so a frame that starts at edge ``a`` and
+ends at edge ``b`` reads ``b - a``).
 
 Registers
 ---------
 
-APB addresses are byte addresses. ``paddr[1:0]`` is ignored. Every access
-takes about seven ``pclk`` cycles and completes with ``pready`` high for one
-cycle. An access with an error response changes nothing.
+APB addresses are byte addresses. ``paddr[1:0]`` is ignored. An access takes
+six ``pclk`` cycles from its setup phase to the cycle in which ``pready`` is
+high, or seven when its setup phase directly follows the ``pready`` cycle of
+the access before (``clk`` at 1.0 GHz, ``pclk`` at 100 MHz). The request
+synchroniser can resolve a cycle late without changing these counts. If the
+acknowledge synchroniser resolves late, each change that it carries takes one
+``pclk`` cycle more, so an access takes at most seven cycles, or nine back to
+back. Every access completes with ``pready`` high for one cycle, and
+``pready`` is high only in the last cycle of an access. An access with an
+error response changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -276,17 +292,20 @@ Unused fields read as zero. Writes to RO registers complete without error and
 change nothing. Any other address in 0x0000 to 0x7FFF completes with PSLVERR.
 
 * CTRL.CLEAR_STATE is set by writing one and reads as one until the next frame
-  start, which clears it, also when that frame fails the descriptor checks.
+  is taken, which clears it, also when that frame fails the descriptor checks.
+  A clear performed at the edge that takes a frame is taken by that frame.
   That frame reads its previous map as zero (as the first frame after reset
   does), and it and every later frame read the hidden state as zero until a
   GRU step has written it. Writing zero has no effect on a pending clear.
-* STATUS.BUSY is high from the frame start to the transfer of the last result
-  beat, or to the end of a frame stopped by DESC_ERROR.
+* STATUS.BUSY rises at the edge that takes a frame and falls at the edge that
+  transfers its last result beat, or at the end of a frame stopped by
+  DESC_ERROR.
 * STATUS.PREV_MAP_VALID is high when the buffer that the next frame will read
-  as its previous map holds a map. It rises at the first frame start after
-  reset (the first frame itself reads its previous map as zero) and reads low
-  while a clear is pending. STATUS.HIDDEN_VALID is high when the hidden
-  state has been written by a GRU step since reset or the last clear.
+  as its previous map holds a map. It rises when the first frame after reset is
+  taken (that frame itself reads its previous map as zero) and reads low while
+  a clear is pending. STATUS.HIDDEN_VALID is high when the hidden state has
+  been written by a GRU step since reset or the last clear. A pending clear
+  does not lower it. The edge that takes the clear with a frame does.
 * ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, registered, so it follows
   a change of either within two ``clk`` cycles. A W1C write
   that meets a new event on the same bit in the same cycle leaves the bit set.
@@ -300,11 +319,12 @@ the weight memory, not the staging register. The staging register is cleared by
 Frame lock. Every access to the weight window or to the descriptors that is
 taken while a frame is locked completes with PSLVERR and changes nothing. The
 frame is locked from the cycle after the last map beat is accepted to the end
-of the frame (STATUS.BUSY). Busy is decided once, in the ``clk`` cycle in
-which the access is taken. An access taken before the lock completes normally:
-the frame's first weight read waits until that access has released the weight
-memory, and a descriptor write taken before the lock is seen by the frame.
-Register accesses other than these are never refused for a frame.
+of the frame (STATUS.BUSY). Busy is decided once, in the ``clk`` cycle that
+ends with the edge that performs the access. An access performed at the edge
+that takes the frame or earlier completes normally. The frame start waits
+until a weight-window access has released the weight memory, and a descriptor
+write is seen by the frame. Register accesses other than these are never
+refused for a frame.
 
 Map overrun (release 1.2.1)
 ---------------------------
@@ -497,7 +517,7 @@ Reduction per pass (elements, in order) and cycles ``R``:
 * CONV_MAP: element ``e = ch * 9 + ky * 3 + kx`` for input channel ``ch``
   (0 to 2 the current map's receivers, 3 to 5 the previous map's) and tap
   ``(ky, kx)``, then two pad elements (54, 55). R = 14. SIZE is 32 and
-  PASSES is 1.
+  PASSES is 1. SRC_BASE and SRC_WORDS are ignored.
 * CONV: element ``e = (ky * 3 + kx) * 8 * SRC_WORDS + ch``. R =
   18 * SRC_WORDS.
 * DENSE: element ``e = 8 * i + c`` for byte ``c`` of source word
@@ -531,7 +551,10 @@ with LAST set are not read.
 Descriptor checks. At frame start the descriptors are checked in order up to
 the first with LAST set. A failure sets DESC_ERROR, runs no layer and sends no
 result beat. The maps are rotated all the same, and the hidden state is kept.
-A descriptor fails when:
+When DESC ``d`` is the first to fail (``d`` = 7 when none has LAST set),
+STATUS.BUSY falls and the lock is released ``7 + d`` ``clk`` edges after the
+edge that took the frame, later by any delay of the frame start (Result
+stream), and DESC_ERROR is set one edge after that. A descriptor fails when:
 
 * no descriptor of the eight has LAST set;
 * KIND is CONV_MAP and SRC is not 0, or KIND is another and SRC is not 1 or 2;
@@ -602,7 +625,8 @@ Resets
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and applied inside after
 two-stage synchronisers. Each must be held low for at least 4 ``pclk`` cycles
-(40 ns). The derivation is in the specification.
+(40 ns). The derivation is in the specification. A reset may be asserted
+again at any time after it rises.
 
 ``rst_n`` alone:
 
@@ -616,17 +640,19 @@ two-stage synchronisers. Each must be held low for at least 4 ``pclk`` cycles
 * An APB transfer that the ``clk`` side performed before the reset completes
   with its own response and data. A transfer that reaches the ``clk`` side
   while it is in reset completes with PSLVERR and changes nothing. Each
-  transfer is performed at most once.
+  transfer is performed at most once. Accesses are performed again from the
+  fourth ``clk`` edge after ``rst_n`` rises.
 * The ``pclk`` domain is not affected.
 
 ``presetn`` alone:
 
 * From the third ``pclk`` edge after ``presetn`` falls, the APB side is idle
   with ``pready`` and ``pslverr`` low. A transfer in flight is abandoned.
-* The ``clk`` side ignores the request level from the second ``clk`` edge
+* The ``clk`` side ignores the request level from the third ``clk`` edge
   after ``presetn`` falls until it has risen, so no access is performed from
-  half-reset data. An access that the ``clk`` side has already performed
-  stays performed.
+  half-reset data. A request taken at the second edge is still performed at
+  the third. An access that the ``clk`` side has already performed stays
+  performed.
 * The ``clk`` domain keeps every other state, and frames and streams go on.
 
 Both resets together return the whole block to its reset state.

@@ -297,11 +297,18 @@ access and four cycles after it for a weight-window read. A response that is reg
 delivered as it was decided; an access that the reset catches earlier
 completes with PSLVERR and changes nothing.
 
-The frame lock is ``start_pending | u_core.busy | u_pack.busy``.
-``start_pending`` is set in the cycle after ``u_unpack`` accepts a kept last
-beat and falls with ``frame_start``, which is raised only when no weight-window
-access is in flight. ``u_unpack`` lets the last beat of a map through only when
-the lock is clear.
+The frame lock is the OR of ``start_pending``, ``frame_start``,
+``u_core.busy``, ``layers_done`` and ``u_pack.busy``. The edge at which
+``u_unpack`` accepts a kept last beat (``frame_take``) sets ``start_pending``,
+samples the previous-map and hidden-state flags and takes a pending clear, one
+written at that edge included. ``u_regs`` clears CTRL.CLEAR_STATE there and,
+when it takes a clear, STATUS.HIDDEN_VALID. ``frame_start`` rises at the next
+edge, or later while a weight-window access is in flight (``window_busy``, a
+weight chip enable or a pending read), and ``start_pending`` falls one cycle
+after it. No other register access holds the start back. The ``u_regs`` gate
+opens on ``take_ready``, which comes from flops alone, for the edge that may
+take the frame. ``u_unpack`` lets the last beat of a map through only when the
+lock is clear.
 
 Free-running flops are the synchroniser stages, the ``map_tvalid`` sample that
 wakes the unpacker and the request sample that wakes the registers. Every

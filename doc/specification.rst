@@ -213,9 +213,11 @@ Frame flow
 
 * Map beats stream into the arriving buffer, also while a frame runs. The
   unpacker holds ``map_tready`` low on the 384th beat until the engine is idle
-  and the previous frame's results have all left. Accepting that beat rotates
-  the buffers and starts descriptor 0, so a frame's latency counts from a beat
-  that the engine acts on at once.
+  and the previous frame's results have all left. The edge that accepts that
+  beat rotates the buffers, locks the frame and takes a pending clear, and the
+  frame starts at the next edge, so a frame's latency counts from a beat that
+  the engine acts on at once. Only a weight-window access still in
+  flight at that edge delays the start, by up to 2 cycles.
 * The three buffers hold the running frame's two maps and one arriving map.
   Because the last beat waits, a second map can never be waiting, so no buffer
   in use is overwritten.
@@ -224,10 +226,10 @@ Frame flow
   element step, which writes ``h'`` in Q4.12 and in int8.
 * The packer sends 4 score beats and 24 hidden-state beats, then
   IRQ_STATUS.FRAME_DONE is set.
-* After ``rst_n``, and at the first frame start after a write of
+* After ``rst_n``, and in the first frame taken after a write of
   CTRL.CLEAR_STATE, the previous map and the hidden state read as zero until a
-  frame has written them. A clear written during a frame takes effect at the
-  next frame start, because the running frame would otherwise overwrite it.
+  frame has written them. A clear written during a frame is taken by the next
+  frame, because the running frame would otherwise overwrite it.
 * While CTRL.ENABLE is clear, complete maps are accepted and dropped without
   rotation, so the MCU can load weights (about 570 us for a full load, longer
   than a frame period) without frames running on a mix of old and new weights.
@@ -429,9 +431,17 @@ root up to the gates, and leakage.
 
 The IR-drop limit is 2% of the 0.70 V TT supply, 14 mV per rail, for the block
 alone. The macros add 4 x 2.0 + 6 x 0.8 = 12.8 mW to the standard-cell power.
-The grid is M1 and M2 rails, M5 and M6 straps over the macros where their M4
-supply pins need them, and a mesh on M8 and M9 with the block's supply pins on
-M9.
+The grid is built by ``flow/pdn.tcl`` across the whole core:
+
+* M1 and M2 rails on the rows, 0.018 um wide at a 0.54 um pitch;
+* M5 straps 0.12 um wide and M6 straps 0.288 um wide, each at a 5.4 um pitch;
+* M7 straps 0.544 um wide at a 21.6 um pitch;
+* a mesh of 1.6 um straps on M8 and M9 at a 21.6 um pitch, with the block's
+  supply pins on the M9 straps.
+
+A pitch holds one VDD and one VSS strap. The macros' supply pins are M4 rails
+across their width, and the M5 straps connect to them where they pass over a
+macro.
 
 Floorplan
 ---------

@@ -26,9 +26,10 @@ the function and shift modes at SS, TT and FF, with every own check passing;
 SRAMs and function: standard-cell power over the sign-off bench's frames
 20.16 mW against 22.66 mW (11.05% lower; the target was at least 10%,
 at most 20.39 mW), the sign-off command's power at TT 40.48 mW against
-43.00 mW, 65,291 cells against 66,968 and 8,487.9 um2 of cell area against
+43.00 mW (estimates, with the fakeram views' stated SRAM power), 65,291 cells
+against 66,968 and 8,487.9 um2 of cell area against
 8,754.7 um2, with every 1.0 result still holding and hold at FF now at
-+2.9 ps after the last route (1.0: +0.3 ps).
++2.9 ps after the last route (1.0: +0.3 ps), both estimates at SRAM inputs.
 
 Release 1.0 builds from commit `832fbd6` (its flow, its committed views and
 its `runs/signoff.csv`). The default flow and the committed views of
@@ -82,18 +83,18 @@ is `make power-breakdown` on each release's database (`runs/power.rst`).
 | Setup SS / TT / FF, function | +10.7 / +179.7 / +238.6 ps | +11.9 / +172.3 / +237.4 ps |
 | Worst setup path at SS | `u_regs.stage_addr_q[14]` to `u_regs.access_rdata[16]` | `u_regs.stage_addr_q[13]` to `u_regs.access_rdata[16]` |
 | Shift mode setup, SS | +5.56 ns | +5.55 ns |
-| Hold FF, function / shift (1.1 asks at least +2 ps of its own) | +0.3 / +6.5 ps | +2.9 / +6.7 ps |
+| Hold FF, function (estimate, at SRAM inputs) / shift (1.1 asks at least +2 ps of its own) | +0.3 / +6.5 ps | +2.9 / +6.7 ps |
 | Clock port skew SS (limit 50 ps) / clock slew TT (limit 60 ps) | 37.2 / 35.8 ps | 27.6 / 46.8 ps |
 | Clock report, `clk` at SS: mean insertion, skew over 21 gate groups (FF) | 286.3, 124.5 ps (191.8, 81.5) | 257.7, 139.2 ps (160.9, 89.0) |
 | Clock wire (`make clock-layers`) | 13.3 mm: M2 30.7%, M3 26.6%, M4 30.0%, M5 12.1%, M6 0.6% | 14.6 mm: M2 30.5%, M3 23.0%, M4 33.0%, M5 12.7%, M6 0.6%, M7 0.2% |
 | Worst signal slew SS / FF (limit 320 ps) | 259.9 / 263.5 ps | 293.3 / 295.3 ps |
-| Power at TT (sign-off) | 43.00 mW | 40.48 mW |
-| of which SRAM macros / clock / leakage (sign-off) | 20.05 / 5.65 / 1.43 mW | 20.04 / 3.31 / 1.39 mW |
+| Power at TT (sign-off, estimate) | 43.00 mW | 40.48 mW |
+| of which SRAM macros (fakeram views' stated figures) / clock / leakage (sign-off) | 20.05 / 5.65 / 1.43 mW | 20.04 / 3.31 / 1.39 mW |
 | Standard cells over the frames (`make idle-ratio`; 1.1 target at most 20.39 mW) | 22.66 mW | **20.16 mW** (20.1588): 11.05% under 1.0 |
 | Standard cells by kind (`make power-breakdown`): clock network / flop clock pins / flops, rest / combinational / hold buffers / repeaters / leakage | 5.642 / 4.579 / 1.909 / 7.330 / 0.043 / 3.016 / 0.145 mW | 3.306 / 4.579 / 1.909 / 7.238 / 0.020 / 3.003 / 0.104 mW |
 | Hold buffers (`make power-breakdown`) | 2,310 (897 on scan inputs) | 965 (298 on scan inputs) |
 | Idle ratio (limit 15%) | 4.51% | 2.63% |
-| Static IR drop (limit 2%) | 0.93% | 0.82% (5.72 mV, VDD) |
+| Static IR drop (limit 2%, estimate) | 0.93% | 0.82% (5.72 mV, VDD) |
 | Cells / cell area | 66,968 / 8,754.7 um2 | 65,291 / 8,487.9 um2 |
 | Wire / vias | 651 mm / 722,508 | 644 mm / 713,760 |
 | SLVT share (limit 32%) / gated flops (at least 95%) | 7.7% (5,188) / 99.83% | 3.0% (1,987) / 99.83% |
@@ -170,7 +171,8 @@ paths' long repeater nets, whose extracted capacitance was 18 to 39% over
 the estimate on r12's worst path (`runs/route.rst`).
 
 Weak points of release 1.0, listed then: hold at FF is +0.3 ps at
-`u_map1.u_sram/addr_in[6]`, since the ECO repairs hold only below zero and
+`u_map1.u_sram/addr_in[6]` (an estimate), since the ECO repairs hold only
+below zero and
 nothing keeps a hold margin after the last route; the ECO's second detailed
 route covers the whole block, not only the changed nets; and CI takes about
 30 minutes against its 20-minute aim.
@@ -216,7 +218,7 @@ of `2dfa429`, then `signoff run --release`; `runs/release.rst`); release
 | `clk` setup at SS, function | slack >= 0 | +11.9 ps, `u_regs.stage_addr_q[13]` to `u_regs.access_rdata[16]` (1.0: +10.7 ps; r12: -27.6 ps; r1: -62.1 ps) | release 1.1, `2dfa429` |
 | Setup at TT and FF, function | slack >= 0 | +172.3 ps, +237.4 ps | release 1.1, `2dfa429` |
 | Shift mode setup | slack >= 0 | +5.55 ns at SS | release 1.1, `2dfa429` |
-| Hold, both modes, every corner | slack >= 0 (1.1: at least +2 ps of its own at FF after the last route) | met, worst +2.9 ps (FF, function, `u_core.u_requant.wr_data[61]` to `u_act1.u_sram/wd_in[61]`); shift +6.7 ps (FF, `paddr[6]`) (1.0: +0.3 ps) | release 1.1, `2dfa429` |
+| Hold, both modes, every corner | slack >= 0 (1.1: at least +2 ps of its own at FF after the last route) | met, worst +2.9 ps (FF, function, `u_core.u_requant.wr_data[61]` to `u_act1.u_sram/wd_in[61]`, an estimate against the fakeram view's flat typical 50 ps hold); shift +6.7 ps (FF, `paddr[6]`) (1.0: +0.3 ps) | release 1.1, `2dfa429` |
 | Clock port skew | 50 ps | 27.6 ps at SS, `u_unpack.map_error` (1.0: 37.2 ps; r1: 56.5 ps) | release 1.1, `2dfa429` |
 | Clock slew | 60 ps at TT | 46.8 ps, `u_unpack.map_error` (1.0: 35.8 ps; r9: 172.5 ps at one flop) | release 1.1, `2dfa429` |
 | Clock tree, by gate group (`make clock-report`) | figures | `clk`: mean insertion 257.7 ps, skew 139.2 ps over 21 gate groups at SS (160.9 / 89.0 ps at FF), port register furthest from the mean +27.6 ps (`u_unpack.map_error`); `pclk`: 148.9 ps, skew 15.1 ps; the same in the shift mode (1.0: 286.3 ps, 124.5 ps) | `make clock-report`, release 1.1 |
@@ -228,9 +230,9 @@ of `2dfa429`, then `signoff run --release`; `runs/release.rst`); release
 | DRC | no marker | pass, 0 markers | release 1.1, `2dfa429` |
 | Routing rules | no marker | pass, 0 (detailed route 1 h 10 min at 14 threads, 0 violations; no second route needed by the ECO) | release 1.1, `2dfa429` |
 | LVS | pins and ports on their nets | pass (metal traced; the kit has no LVS deck) | release 1.1, `2dfa429` |
-| Power | reported at TT | 40.48 mW over the frames (20.04 mW the macros' stated figures, 3.31 mW clock, 1.39 mW leakage; 1.0: 43.00 mW) | release 1.1, `2dfa429` |
+| Power | reported at TT | 40.48 mW over the frames, an estimate (20.04 mW the fakeram views' stated figures, 3.31 mW clock, 1.39 mW leakage; 1.0: 43.00 mW) | release 1.1, `2dfa429` |
 | Standard-cell power, release 1.1 | at least 10% under 1.0's 22.66 mW, at most 20.39 mW | 20.16 mW over the frames, 11.05% under 1.0 | `make idle-ratio`, release 1.1 |
-| Static IR drop | <= 2% per rail | 0.82% (5.72 mV, VDD; VSS 0.79%) | release 1.1, `2dfa429` |
+| Static IR drop | <= 2% per rail | 0.82% (5.72 mV, VDD; VSS 0.79%), an estimate with the fakeram views' stated power | release 1.1, `2dfa429` |
 | Idle power | <= 15% of full load | 2.63% (standard cells 0.530 mW in the idle stretch, 641,250 to 647,250 ns, against 20.16 mW over back-to-back frames, 581,845 to 640,776 ns; routed netlist with its SPEF, TT; 1.0: 4.51%) | `make idle-ratio`, release 1.1 |
 | SLVT share | <= 32% of cells | 3.0% (1,987 of 65,291) | `make slvt-share`, release 1.1 |
 | Gated flops | >= 95% | 99.83% (6,602 of 6,613) | `make gate-coverage`, release 1.1 |
