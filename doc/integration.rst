@@ -2,7 +2,7 @@ Balclutha-NPU integration notes
 ===============================
 
 These notes are for the SoC integration of ``balclutha_npu``. The port list,
-register map and stream formats are in ``doc/interface.rst``.
+register map and stream formats are in the note Balclutha-NPU interface.
 
 Placement and pins
 ------------------

@@ -2,9 +2,10 @@ Balclutha-NPU microarchitecture
 ===============================
 
 This note fixes the units inside ``balclutha_npu``, their ports and the cycle
-relations between them. ``doc/interface.rst`` defines the block's behaviour at
-its ports. All logic is in SystemVerilog, one module per file under ``rtl/``,
-with synchronous active-high resets taken from the reset synchronisers.
+relations between them. The note Balclutha-NPU interface defines the block's
+behaviour at its ports. All logic is in SystemVerilog, one module per file
+under ``rtl/``, with synchronous active-high resets taken from the reset
+synchronisers.
 
 Hierarchy
 ---------

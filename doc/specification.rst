@@ -11,10 +11,10 @@ scores and the 48 Q4.12 hidden values on a result stream and raises an
 interrupt.
 
 The block is ``balclutha_npu``, one flat level on ASAP7 with ten SRAM macros,
-closed at 1.0 GHz. What is seen at its ports and registers is defined in
-``doc/interface.rst``. Units, internal ports and the array pipeline are in
-``doc/microarchitecture.rst``. Integration rules are in
-``doc/integration.rst``.
+closed at 1.0 GHz. What is seen at its ports and registers is defined in the
+note Balclutha-NPU interface. Units, internal ports and the array pipeline are
+in Balclutha-NPU microarchitecture, and integration rules in Balclutha-NPU
+integration notes.
 
 Targets
 -------
@@ -291,7 +291,8 @@ In release 1.1, 80 of its 8,105 tree pins in ``func`` at SS were over it,
 up to 142.1 ps at the GRU memory gate's clock input. Double spacing on the
 trunk and branch nets (those that drive only tree cells) was tried at
 global route and is not used: with the clock nets held to M4 and M5 it
-overflowed both layers (``runs/release_1.2.rst``). Once it stands, the scan chains are put in order of
+overflowed both layers (run record Toward release 1.2 and 1.2.1, section
+Global route and the trunk and branch spacing). Once it stands, the scan chains are put in order of
 clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
 none ending on a synchroniser's first stage), so that a shift path mostly
 joins two flops of one leaf. A chain's first flop is a port register
@@ -356,7 +357,8 @@ synchronised reset is applied, every clock-gate enable of that domain is held
 on, so every gated flop sees the synchronous reset.
 
 A reset of one domain leaves the other's state alone, and SRAM contents survive
-both. The outcome at the ports is listed in ``doc/interface.rst`` (Resets).
+both. The outcome at the ports is listed in Balclutha-NPU interface, section
+Resets.
 Two rules make a reset of either domain alone safe for a transfer that is in
 flight between the clocks:
 
@@ -580,7 +582,7 @@ inverter supplies.
 Release 1.2.1
 -------------
 
-Release 1.2.1 adds IRQ_STATUS.OVERRUN (``doc/interface.rst``, Map overrun)
+Release 1.2.1 adds IRQ_STATUS.OVERRUN (Balclutha-NPU interface, Map overrun)
 as a change in the metal layers of release 1.2 alone. Its RTL, model and
 test changes are a patch in ``eco/`` that make applies to a copy of the
 sources. The base keeps its RTL, scripts and database.
