@@ -112,11 +112,10 @@ foreach pin $port_pins {
 }
 
 # GATES HELD OPEN
-# Shift holds scan_en high and, through scan_mode, the SRAM gates' enables
-# low. OpenSTA then passes no rising edge through those ICGs, and the sinks
-# behind them would have no arrival. The case analysis on the inputs is
-# lifted here, after the port registers are found, because no clock delay
-# depends on it.
+# OpenSTA passes no rising edge through an ICG whose SE or enable is held by
+# case analysis, and the sinks behind it would have no arrival. Where a mode
+# holds one so, the case analysis on the inputs is lifted here, after the
+# port registers are found, because no clock delay depends on it.
 proc finite { value } {
   return [expr { [string is double -strict $value] && abs($value) < 1e20 }]
 }
