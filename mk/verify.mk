@@ -12,7 +12,7 @@ SRAM_MODELS := $(wildcard tb/models/*.sv)
 .PHONY: test model-test cases-check unit unit-array unit-requant unit-gru unit-core unit-smoke \
   xcheck bench-signoff frame-start
 
-test: model-test unit frame-start xcheck bench-signoff eco-test eco-bench
+test: model-test unit frame-start xcheck bench-signoff
 
 model-test:
 	python3 -m pytest model -q

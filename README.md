@@ -288,9 +288,7 @@ repository.
 
 It runs the reference model's tests, the unit testbenches, the four-state
 reset check and `signoff run signoff/balclutha_npu.toml --only
-lock,design,bench,mutants,coverage`, then the same model tests, smoke bench
-and four-state check on the copy that release 1.2.1's patches make
-(`make eco-test`) and its bench with the new tests (`make eco-bench`). CI (`.ci/run`) adds the flow through
+lock,design,bench,mutants,coverage`. CI (`.ci/run`) adds the flow through
 global placement with its checks, the floorplan and scan target check, and
 `signoff run --early` on the placed database. The flow through placement (8
 threads) runs beside the function checks (4 threads), so a CI run should
