@@ -158,6 +158,7 @@ module balclutha_npu_frame_start_tb #(
     failures++;
     $display("FAIL %s at %0.1f ns, clk edge %0d", reason, $realtime, clk_edge);
     $display("FRAME START FAIL");
+    $display("BENCH FAIL");
     $finish;
   endtask
 
@@ -698,10 +699,13 @@ module balclutha_npu_frame_start_tb #(
     else
       $display("clear tests skipped at %0d columns, the case results hold at eight", COLUMNS);
     $display("%0d checks, %0d failed", checks, failures);
-    if (failures == 0 && checks > 0)
+    if (failures == 0 && checks > 0) begin
       $display("FRAME START PASS");
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("FRAME START FAIL");
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
