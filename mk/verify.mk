@@ -72,7 +72,7 @@ frame-start: $(addprefix frame-start-,$(FRAME_START_COLUMNS))
 
 frame-start-%:
 	@mkdir -p build/verif
-	$(VERILATOR) -GCOLUMNS=$* --top-module balclutha_npu_frame_start_tb -Mdir build/verif/frame_start_$* \
+	$(VERILATOR) -GCOLUMNS=$* +define+FRAME_START_PROBE --top-module balclutha_npu_frame_start_tb -Mdir build/verif/frame_start_$* \
 	  verif/balclutha_npu_frame_start_tb.sv $(FRAME_START_FILES) $(SRAM_MODELS) $(ICG_MODEL) \
 	  > build/verif/frame_start_$*.build.log 2>&1 || { cat build/verif/frame_start_$*.build.log; exit 1; }
 	build/verif/frame_start_$*/Vbalclutha_npu_frame_start_tb | tee build/verif/frame_start_$*.log

@@ -126,6 +126,21 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "byte address bits below the 32-bit word: the interface ignores paddr[1:0]"
 
+# FRAME START BENCH
+# Accesses performed around the edge that takes a frame, against the frame lock, the
+# frame's cycle count and the clear. Built without its probe, it reaches nothing inside
+# the design.
+[[extra_bench]]
+top = "balclutha_npu_frame_start_tb"
+files = [
+  "tb/models/fakeram7_256x256.sv",
+  "tb/models/fakeram_256x128.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_128x64.sv",
+  "verif/balclutha_npu_frame_start_tb.sv",
+]
+plusargs = [""]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
