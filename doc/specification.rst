@@ -398,8 +398,8 @@ Modes and test
      - 0
      - ``clk`` 1 GHz, ``pclk`` 100 MHz
    * - ``shift``
-     - 1
-     - 1
+     - 1, timed free
+     - 1, timed free
      - Both 100 MHz
 
 Full scan with synchronous resets. Every flop becomes a scan flop after
@@ -408,6 +408,15 @@ synthesis, and eight chains are stitched by placement (``scan_in[7:0]``,
 domain and no chain ends on a synchroniser's first stage. ``scan_mode`` holds
 the SRAM chip enables low. The scan ports stand in the RTL with outputs tied
 low.
+
+Both test inputs switch only at the 10 ns scan clock. The ``shift`` mode's
+constraints leave them free, so that sign-off times every path from them (the
+scan enables behind the per-chain buffers, the test enables of the unit and
+SRAM clock gates, and ``scan_mode`` into the SRAM chip-enable holds) into
+``clk`` and ``pclk`` registers at 10 ns, setup and hold, at SS and FF, beside
+the shift and capture paths. The ``func`` mode holds both low. The flow leaves
+them free as well and gives their paths into ``clk`` registers ten cycles,
+while their paths into ``pclk`` registers are left to sign-off.
 
 Crossings
 ---------

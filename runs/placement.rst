@@ -42,9 +42,11 @@ With the test inputs free, as the flow reads the constraints, ``scan_en`` had
 a 500 ps input delay on ``clk`` and reached the 6,661 SE pins through one
 chain of BUFx24 repair buffers, 856 ps late. Each chain now gets its own enable
 buffer at the middle of its flops, which cut the lateness to 385 ps. Both
-figures are against the stream budget on the 1 GHz clock. Sign-off holds
-``scan_en`` low in function and high in shift, so no sign-off path starts
-there.
+figures are against the stream budget on the 1 GHz clock. Sign-off then
+held ``scan_en`` low in function and high in shift, so no sign-off path
+started there. From run r14 the shift mode leaves ``scan_en`` and
+``scan_mode`` free and times their paths at 10 ns (run record Frame start
+layout, run r14).
 
 Result
 ------

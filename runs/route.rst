@@ -16,9 +16,11 @@ the tree saw every SE pin there 80 ns short::
    0 |  0 |  0 | 0 | +0.0% | -80805.656 | -7215120.000 | u_bridge.access_wdata[30]$_DFFE_PP_/SE
 
 The multicycle now ends at clk registers, and paths from the test inputs to
-pclk registers are false in the flow only. Sign-off times them at 10 ns on
-both clocks in the shift mode. The clock tree was started again (commit
-``418740f``).
+pclk registers are false in the flow only. The clock tree was started again
+(commit ``418740f``). Sign-off did not time these paths then, since both of
+its modes held the test inputs by case analysis. From run r14 the shift mode
+leaves them free and times them at 10 ns on both clocks (run record Frame
+start layout, run r14).
 
 Clock tree
 ----------
