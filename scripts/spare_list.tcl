@@ -3,7 +3,7 @@ if { ![info exists ::env(SPARE_CLUSTERS)] } {
   puts $output "No spare cells: this flow places none (flow variant r12 does)"
   close $output
   puts "Spare cells: none placed by this flow"
-  return
+  exit 0
 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]

@@ -84,6 +84,11 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
 name = ["paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
@@ -119,6 +124,13 @@ from = ["rst_n", "presetn"]
 to = ["u_reset_clk.stage1_q*", "u_reset_pclk.stage1_q*", "u_reset_pclk_clk.stage1_q*"]
 modes = ["func"]
 reason = "asynchronous resets, each taken into its clock by a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_reset_clk.stage1_q*", "u_reset_pclk.stage1_q*", "u_reset_pclk_clk.stage1_q*"]
+modes = ["shift"]
+reason = "with scan_en free in shift, a capture cycle takes each reset into its clock through the same two-stage synchroniser"
 
 # UNREAD INPUTS
 [[allow]]
