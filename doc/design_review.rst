@@ -75,7 +75,7 @@ the patch of release 1.2.1 (``doc/verification.rst``).
    * - R8
      - CLEAR_STATE written during a frame is undone when the frame writes h'
      - Minor
-     - The clear takes effect at the next frame start
+     - The clear is taken by the next frame, at the edge that keeps its map
      - ``clear`` (mid-frame clear)
    * - R9
      - The GRU n sum wraps past +8.0 and tanh gives -1

@@ -278,22 +278,22 @@ The ICG test enable is ``scan_en``, so every gate is transparent during shift.
 
 The tree is built by the flow's tree builder from x4 to x12 buffers below
 an x24 root, with x4 leaf buffers and no dummy loads, and then balanced by
-``flow/post_cts.tcl``. From release 1.2 the SDC sets a clock transition
-limit of 60 ps (``set_max_transition -clock_path``), the registers' limit
-at TT, and every pin of the tree must meet it at every corner and mode.
-The tree builder characterizes its stages for it, and a tree cell whose
-loads slew past 54 ps at SS on the placement estimate (the limit less 10%)
-takes the next size of its kind, and a net still over behind the strongest
-cell is split, its loads in two halves each behind a new buffer (one buffer
-half way for a single load), once after the tree builder and once after the
-adjustments below. The clock report fails on any pin over the limit.
-In release 1.1, 80 of its 8,105 tree pins in ``func`` at SS were over it,
-up to 142.1 ps at the GRU memory gate's clock input. Double spacing on the
-trunk and branch nets (those that drive only tree cells) was tried at
-global route and is not used: with the clock nets held to M4 and M5 it
-overflowed both layers (run record Toward release 1.2 and 1.2.1, section
-Global route and the trunk and branch spacing). Once it stands, the scan chains are put in order of
-clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
+``flow/post_cts.tcl``. The SDC sets a clock transition limit of 60 ps
+(``set_max_transition -clock_path``), the registers' limit at TT, and every
+pin of the tree must meet it at every corner and mode. The clock report
+checks it and fails on any pin over. The default flow does not build its tree
+to it: on run r14, 112 of 8,113 tree pins were over it at SS, up to 142.3 ps
+at a leaf buffer of the requantizer clock, and the miss is listed as open.
+Flow variant ``r12`` characterizes the tree builder's stages for the limit,
+gives a tree cell whose loads slew past 54 ps at SS on the placement
+estimate the next size of its kind, and splits a net still over behind the
+strongest cell. Its trees met the limit only with a large hold repair (run
+record Toward release 1.2 and 1.2.1). Double spacing on the trunk and branch
+nets (those that drive only tree cells) was tried at global route and is not
+used: with the clock nets held to M4 and M5 it overflowed both layers (same
+record, section Global route and the trunk and branch spacing).
+
+Once the tree stands, the scan chains are put in order of clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
 none ending on a synchroniser's first stage), so that a shift path mostly
 joins two flops of one leaf. A chain's first flop is a port register
 through its scan input and its last through its scan output, so each chain

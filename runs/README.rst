@@ -403,11 +403,19 @@ detailed routing and DRC were not run at this point of the flow.
      - 4 (M4, M5) with the rule, 0 without
      - not run
      - wire 854.8 mm with the rule, 776.8 mm without (release 1.1: 753.4 mm)
+   * - r14, the frame start taken at the edge that keeps the map (``6d6303f``, release 1.1's flow), 14 threads
+     - sign-off; SIGNOFF PASS with ``ff0c527``'s configuration; the clock report fails (112 tree pins over 60 ps at SS); runs/r14.rst
+     - +15.7 SS, +161.6 TT, +226.7 FF
+     - 0.0
+     - +3.5 FF
+     - 0
+     - 40.24 mW; standard cells 19.97 mW over the frames; 8,439.2 um2; SLVT 1.1%; port skew 25.1 ps; detailed route 32 min, 0 violations
+     - 65,380
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
 
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
-:doc:`eco`, :doc:`slices`, :doc:`power`, :doc:`release` and
-:doc:`release_1.2`.
+:doc:`eco`, :doc:`slices`, :doc:`power`, :doc:`release`,
+:doc:`release_1.2` and :doc:`r14`.
