@@ -8,9 +8,60 @@ dense layer, a 48-unit GRU whose state carries across frames and a 16-class
 output layer. The block `balclutha_npu` is one flat ASAP7 level with ten SRAM
 macros, built for 1.0 GHz.
 
-![Routed layout of release 1.1 (the release run's final database): the macro band along the south edge, logic above it](runs/release_1.1_final.png)
+![Routed layout of run r14 (main's design, final database): the macro band along the south edge, logic above it](runs/r14_final.png)
 
-**Status: release 1.1, commit `2dfa429`: SIGNOFF PASS.** One
+**Status: main's design is run r14, commit `6d6303f`: SIGNOFF PASS from the
+sign-off command; `make signoff` fails on one listed miss, the clock
+transition limit at the tree's own pins.** Commit `6d6303f` takes the frame
+at the edge that accepts the 384th map beat: the pending clear (one written
+at that edge included), the previous-map and hidden-state flags and the lock
+are taken there, and the frame start waits only for a weight-window access
+in flight, so no other register access moves it. One `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of `6d6303f` with
+an empty `build/` (2026-12-29, 14:35 to 17:02 UTC) built the new layout with
+release 1.1's flow; its sign-off then failed only on two entries that the
+configuration lacked once the shift mode timed the test inputs, and on the
+views not yet committed. With those entries (`ff0c527`) and the views
+(`2facee1`), the sign-off command on the same database gave (run record
+`runs/r14.rst`, output `runs/signoff_r14.txt`):
+
+    SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+`signoff/pending` holds one row, the project's own: the clock report reads
+112 of 8,113 tree pins over the 60 ps clock transition limit at SS (worst
+142.3 ps at a requantizer leaf buffer's input; 76 at FF), because the
+default flow does not build its tree to the limit, and `make signoff` fails
+on it. Every other own check passed on r14. `signoff run --release` was not
+run on r14, and no release was made from it.
+
+| Target | Limit | Run r14 (`6d6303f`) |
+|---|---|---|
+| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 |
+| `clk` setup, function | slack >= 0 | +15.7 ps SS (`u_pe.weight_q[3]` to `product[14]` in column 6, row 3), +161.6 ps TT, +226.7 ps FF |
+| Shift mode setup, SS | slack >= 0 | +5.61 ns |
+| Hold, both modes, every corner | slack >= 0, and at least +2 ps of our own at FF | +3.5 ps (FF, `u_pack.word_index_q[0]` to `u_core.u_gru.mult_b_q[6]/SI`) |
+| Test inputs in the shift mode (own session on sign-off's parasitics) | slack >= 0 | setup at SS +8.52 ns, hold at FF +0.03 ns (`scan_en` to `clk` registers); +0.15 ns into `pclk` registers; `scan_mode` hold +0.02 ns |
+| Clock port skew / clock slew at TT | 50 ps / 60 ps | 25.1 ps at SS / 44.2 ps |
+| Clock transition at every tree pin (`make clock-report`) | 60 ps at every corner and mode | **missed**: 112 of 8,113 pins over at SS, worst 142.3 ps (listed in `signoff/pending`) |
+| Signal slew | 320 ps | 315.2 ps SS, 296.5 ps FF |
+| Power at TT (estimate: the fakeram views' stated SRAM power) | reported | 40.24 mW (macros 20.10, clock 3.28, leakage 1.38 mW) |
+| Standard-cell power over the frames / idle ratio | reported / <= 15% | 19.97 mW / 2.34% |
+| Static IR drop (estimate) | <= 2% | 0.92% (6.41 mV, VDD) |
+| Cells / cell area / utilisation | 100,000 planned | 65,380 / 8,439.2 um2 / 53.0% of the free core |
+| Wire / vias / detailed route | M2 to M7 | 652 mm / 722,994 / 0 violations in 32 min at 14 threads |
+| DRC, routing rules, LVS (metal traced) | no marker | pass |
+| SLVT share / gated flops | <= 32% / >= 95% | 1.1% / 99.83% |
+| Slice registers | within 2 um | 0.000 um (1,536) |
+| Liberty models against the flat block | within 5 ps | 1.15 ps SS, 1.11 ps FF |
+| Coverage / mutants | 90% / 85% of 30, 70% of 20 | 99.4% lines, 99.0% branches / 28 of 30, 19 of 20 (the interface bench alone 27 of 30) |
+| Gate-level bench, equivalence, constraints, views rebuilt | pass | pass |
+
+Releases 1.0 and 1.1 carry the frame-start fault that `6d6303f` mends: in
+them a STATUS read or any other register access near the last map beat
+delays the frame by up to three cycles, and a clear written while BUSY
+already reads one is taken by the running frame.
+
+**Release 1.1, commit `2dfa429`: SIGNOFF PASS.** One
 `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of
 `2dfa429` with an empty `build/` (2026-12-28, 05:40:09 to 09:47:56 UTC) took
 the frozen RTL through every stage of the committed flow and signs it off in
@@ -21,7 +72,7 @@ the function and shift modes at SS, TT and FF, with every own check passing;
     SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS balclutha_npu: 30 passed; not applicable: frozen, antenna, levels, faults   (--release)
 
-`signoff/pending` is empty. Release 1.1 takes power and area out of release
+Release 1.1 takes power and area out of release
 1.0 at the same clock (1.0 GHz at SS), outline (270.918 x 135.540 um), pins,
 SRAMs and function: standard-cell power over the sign-off bench's frames
 20.16 mW against 22.66 mW (11.05% lower; the target was at least 10%,
@@ -30,21 +81,30 @@ at most 20.39 mW), the sign-off command's power at TT 40.48 mW against
 against 66,968 and 8,487.9 um2 of cell area against
 8,754.7 um2, with every 1.0 result still holding and hold at FF now at
 +2.9 ps after the last route (1.0: +0.3 ps), both estimates at SRAM inputs.
+In release 1.1's sign-off neither mode timed the test inputs, and its tree
+had 80 of 8,105 pins over the clock transition limit at SS, which its flow
+then did not judge.
 
-Release 1.0 builds from commit `832fbd6` (its flow, its committed views and
-its `runs/signoff.csv`). The default flow and the committed views of
-`2dfa429` are release 1.1's (the release run rebuilt the views equal to
-them), and `runs/signoff.csv` holds the figures that its `--record` wrote.
+Release 1.0 builds from commit `832fbd6` and release 1.1 from commit
+`2dfa429` (each with its flow, its committed views and its
+`runs/signoff.csv`). On main the flow is still release 1.1's, while the RTL,
+the constraints, the committed Liberty models and `runs/signoff.csv` are run
+r14's.
 
 ## Toward release 1.2 and 1.2.1 (not made)
 
 Release 1.2 is to carry spare cells in its base layers, and release 1.2.1
 to add IRQ_STATUS.OVERRUN (`doc/interface.rst`, Map overrun) in metal alone
 on them. Neither is built or signed off. The default flow and `make
-signoff` still build release 1.1; the release 1.2 candidate is flow variant
-`r12` (`flow/variant_r12.mk`, `make signoff FLOW_VARIANT=r12`), and the
-release 1.2.1 sources are the patches in `eco/`. What stands
-(`runs/release_1.2.rst`):
+signoff` build main's design (run r14), which has no spare cells; the
+release 1.2 candidate is flow variant `r12` (`flow/variant_r12.mk`,
+`make signoff FLOW_VARIANT=r12`), and the release 1.2.1 sources are the
+patches in `eco/`. The patches, `make eco-src eco-test eco-bench eco-synth`
+and the metal-change scripts (`scripts/eco_patch.py`, `scripts/eco_apply.tcl`)
+stay in the tree outside the build and CI. At `6d6303f` the patches apply to
+the mended sources without fuzz, and `make eco-test eco-bench` passes (bench
+16 of 16); `scripts/eco_patch.py` last ran on the candidate's placed
+database at `27fc6f2`. What stands (`runs/release_1.2.rst`):
 
 - The plan: spare clusters in the specification's floorplan section, the
   change in the interface note, both reviewed (rows E1 to E12 of
@@ -58,11 +118,10 @@ release 1.2.1 sources are the patches in `eco/`. What stands
   gates and 4 spare flops in 19 clusters and is proved equal to the patched
   synthesis. The plan had estimated 16 to 20 gates.
 - The clock transition limit (60 ps at every tree pin, at SS too) is in
-  the SDC, and `make clock-report` judges it where a flow builds its tree to
-  it. Release 1.1's tree has 80 of 8,105 pins over it at SS (worst
-  142.1 ps); the default flow's report lists them as not judged. Six tree
-  runs of the candidate have not yet given a tree that meets the limit
-  without a large hold repair (3,585 hold buffers against 852 in one run).
+  the SDC, and `make clock-report` judges it on every flow (run r14: 112 of
+  8,113 pins over at SS). Six tree runs of the candidate have not yet given
+  a tree that meets the limit without a large hold repair (3,585 hold
+  buffers against 852 in one run).
 - Double spacing on the tree's trunk and branch nets was judged at global
   route on one tree-stage database: with it, 4 overflows on M4 and M5 and
   854.8 mm of wire; without it, no overflow and 776.8 mm (release 1.1:
@@ -206,9 +265,10 @@ netlist. From here an RTL change needs a reason from a report, a review or a
 failing test. Run r1 predates the freeze by one change (the registered
 register-read response); runs r5 to r10 are the frozen RTL.
 
-## Targets and measured results
+## Targets and measured results of release 1.1
 
-Each figure is the release 1.1 run's (`make signoff` from a clean checkout
+Main's design, run r14, has its own table at the top of this file. Each
+figure below is the release 1.1 run's (`make signoff` from a clean checkout
 of `2dfa429`, then `signoff run --release`; `runs/release.rst`); release
 1.0's are in the table above and in `runs/release.rst`.
 
@@ -286,18 +346,17 @@ repository.
 
     make test
 
-It runs the reference model's tests, the unit testbenches, the four-state
-reset check and `signoff run signoff/balclutha_npu.toml --only
-lock,design,bench,mutants,coverage`. CI (`.ci/run`) adds the flow through
-global placement with its checks, the floorplan and scan target check, and
-`signoff run --early` on the placed database. The flow through placement (8
-threads) runs beside the function checks (4 threads), so a CI run should
-take about as long as synthesis and placement of the full design. CI on the
-landing of commit `2dfa429` passed in 24 min 41 s, still over the 20-minute
-aim (`.ci/run` on a clean clone of `dcad5dc` with an empty home had taken
-33 min 10 s). With the release 1.2.1 checks added, `.ci/run` on a clean
-clone of `518b69f` with an empty home passed (4 passed) in 30 min 13 s,
-beside a flow run of 12 threads.
+It runs the reference model's tests, the unit testbenches, the frame start
+bench at eight and six columns (`make frame-start`), the four-state reset
+check and `signoff run signoff/balclutha_npu.toml --only
+lock,design,bench,mutants,coverage`, where the frame start bench also runs
+as an extra bench. CI (`.ci/run`) adds the flow through global placement
+with its checks, the floorplan and scan target check, and `signoff run
+--early` on the placed database. The flow through placement (8 threads) runs
+beside the function checks (4 threads), so a CI run should take about as
+long as synthesis and placement of the full design. `.ci/run` on a clean
+clone of `2facee1` with an empty home passed (4 passed) in 25 min 7 s, beside
+the sign-off command's run on r14, still over the 20-minute aim.
 
 ## Build
 
