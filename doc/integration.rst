@@ -160,8 +160,9 @@ into ``build/views/<variant>/``. It depends on the flow's ``final`` target, so
 also committed in ``views/``, and sign-off compares them with the ones just
 built. After a run that changes them, ``make update-views`` copies the new
 ones there, to be committed. The committed LEF and Liberty models are
-release 1.1's: the release run rebuilt them equal to the committed ones
-(sign-off's ``rebuilt`` check, 3 of 3); release 1.0's are those of commit
+run r14's: sign-off found them equal to the ones rebuilt from its database
+(``rebuilt``, 3 of 3), and the LEF is unchanged from release 1.1. Release
+1.1's are those of commit ``2dfa429`` and release 1.0's those of
 ``832fbd6``. On run r1
 the views took 10 to 15 minutes
 with two threads, depending on the load of the machine. The slice placement
@@ -260,10 +261,11 @@ in the own-check table of the verification note. A model of the other corner
 fails at 195 ports, which shows that the check can fail. The check took 6
 to 9 minutes on run r1, most of it in the two flat sessions.
 
-Worst arc of each group on release 1.1, whose models are the committed ones,
-in ps (``make liberty-check`` in its release run; the flat figures are the
-block's own timing, the gap is model minus flat at the port where the two
-part most; release 1.0's worst gaps were 2.35 ps at SS and 1.60 ps at FF):
+Worst arc of each group on run r14, whose models are the committed ones,
+in ps (``make liberty-check`` in its run; the flat figures are the block's
+own timing, the gap is model minus flat at the port where the two part
+most; release 1.1's worst gaps were 1.45 ps at SS and 1.01 ps at FF, release
+1.0's 2.35 ps and 1.60 ps):
 
 .. list-table::
    :header-rows: 1
@@ -276,33 +278,33 @@ part most; release 1.0's worst gaps were 2.35 ps at SS and 1.60 ps at FF):
      - FF model
      - FF gap
    * - Map setup (``map_*``)
-     - 182.76
-     - 182.87
-     - +1.05
-     - 121.43
-     - 121.53
-     - +0.87
+     - 197.99
+     - 198.20
+     - +0.70
+     - 110.68
+     - 110.83
+     - +0.52
    * - Map hold (``map_*``)
-     - 161.31
-     - 160.92
-     - -1.31
-     - 105.94
-     - 105.48
-     - -0.97
+     - 192.62
+     - 192.12
+     - -0.96
+     - 125.37
+     - 125.23
+     - -0.63
    * - Clock-to-output (``res_*``)
-     - 498.88
-     - 498.33
-     - -1.01
-     - 279.13
-     - 278.63
-     - -0.98
+     - 463.74
+     - 462.97
+     - -1.15
+     - 267.21
+     - 266.74
+     - -1.11
    * - APB setup (``psel``, ``paddr``, ``pwdata``)
-     - 243.52
-     - 244.97
-     - +1.45
-     - 128.96
-     - 129.97
-     - +1.01
+     - 171.80
+     - 172.07
+     - +0.27
+     - 94.71
+     - 94.94
+     - +0.23
 
 Both models pass within the 5 ps tolerance. On r1 the check had failed at
 ``res_tdata[25]`` to ``res_tdata[31]``, whose model clock-to-output was early

@@ -316,8 +316,10 @@ abstract LEF (pins on their edges, obstructions on M1 to M7, supply pins on
 M9), Liberty models at SS and FF (each written in a session of its own
 corner, from constraints without the clock port's driving cell), the routed
 netlist, the SPEF and the SDC of each mode. The LEF and both Liberty models
-are committed in `views/` (release 1.1's, equal to the release run's;
-release 1.0's are those of commit `832fbd6`); how to use them is
+are committed in `views/` (run r14's, which sign-off found equal to the
+rebuilt ones; the LEF is unchanged from release 1.1; release 1.1's are
+those of commit `2dfa429` and release 1.0's those of `832fbd6`); how to use
+them is
 in `doc/integration.rst`.
 
 ## Documents
