@@ -489,8 +489,15 @@ and sites gives a core of 266.38 x 131.22 um and a die of 270.70 x 135.54 um
 (the margin is 8 rows and 45 M4 tracks, so the macro pins land on tracks).
 At the RTL freeze the same rule gave 270.918 x 135.540 um (36,720 um2), and
 the outline has been fixed there since, so that a later netlist is fitted
-into it. The two activation memories are stacked with 0.54 um between them,
-because the lowest pin of the upper one lies 0.05 um above its edge.
+into it. The two activation memories are stacked with 5.4 um between them.
+The clock pin of the lower one lies 0.4 um below its top edge on its pin
+side, 42 um down the pin channel from the channel's open end, and a wire
+that long to the macro's 25 fF clock pin is itself past the 60 ps clock
+transition limit (83.8 ps at SS behind a BUFx24 in run r15, with the memories
+0.54 um apart); the gap holds five rows of 17 um clear
+of both halos, where a clock cell drives the pin over a few microns. The
+gap also keeps an M4 wire clear of the lower macro's obstruction beside the
+lowest pin of the upper one, 0.05 um above its edge.
 The band is 241.98 um wide, which leaves a 24.4 um strip east of the GRU
 memory. Channels are 0.008 um per facing pin wide: 4.27 and 4.37 um for the
 map and activation pairs and 8.37 um for each weight pair. The global-route

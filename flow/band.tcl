@@ -30,8 +30,12 @@ proc macro_band { block } {
 
   # POSITIONS
   set um_per_pin $::env(MACRO_CHANNEL_UM_PER_PIN)
-  # The lowest pin of a stacked SRAM lies 0.05 um above its edge, too close
-  # for an M4 wire beside the obstruction of the SRAM below it.
+  # The gap between stacked SRAMs (MACRO_STACK_GAP_UM) holds placement rows
+  # clear of both halos: the clock pin of the lower SRAM lies 0.4 um below
+  # its top edge on the pin side, 42 um down the pin channel from its open
+  # end, and a clock cell in the gap drives it over a few microns. The
+  # lowest pin of the upper SRAM lies 0.05 um above its edge, which also
+  # needs a gap for an M4 wire beside the obstruction of the SRAM below.
   set stack_gap $::env(MACRO_STACK_GAP_UM)
   set site_width 0.054
   set placements {}

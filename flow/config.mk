@@ -45,7 +45,9 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_CHANNEL_UM_PER_PIN = 0.008
-export MACRO_STACK_GAP_UM = 0.54
+# Between the two activation SRAMs: four rows of 0.27 um clear of a 2 um halo
+# on each side (flow/band.tcl), for the clock cell of the lower SRAM
+export MACRO_STACK_GAP_UM = 5.4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -106,6 +108,10 @@ export CLOCK_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # Legalisation after the tree's timing repair, as DETAIL_PLACEMENT_ARGS at
 # placement, which the stage does not read
 export TREE_MAX_DISPLACEMENT = 40 100
+# Port registers of a leaf more than this many ps after their clock's flop
+# mean (placement estimate, SS) lose the repeaters that drive their leaf
+# alone (flow/post_cts.tcl, LATE PORT REGISTERS); sign-off allows 50 ps.
+export PORT_REGISTER_MAX_LATE = 35
 # The tree builder's delay chains (BUFx24, its root buffer) rebuilt from
 # small buffers with each chain's delay to its pins kept (flow/post_cts.tcl,
 # DELAY CHAINS), weakest first; BUFx24 last, for a stage that only it keeps
@@ -149,6 +155,9 @@ export ECO_RECOVER_CHUNK = 2000
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_ROUNDS = 3
+# Tree pins within the clock transition limit less this margin, in percent,
+# on the extraction (flow/eco_route.tcl, CLOCK TREE SLEW)
+export ECO_CLOCK_SLEW_MARGIN = 10
 
 # OWN CHECKS
 # The typical corner's Liberty, for the clock report's session at TT

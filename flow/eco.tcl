@@ -1,7 +1,8 @@
-# Vt-swap step of the ECO stage. It runs twice (mk/flow.mk): on the routed
-# database (ECO_INPUT 5_3_fillcell.odb, ECO_OUTPUT 5_4_eco_swap), and after
-# the buffered step of flow/eco_route.tcl (5_4_eco_route.odb, 5_4_eco), whose
-# new routes can move a path by a few picoseconds.
+# Vt-swap step of the ECO stage (mk/flow.mk): on the routed database
+# (ECO_INPUT 5_3_fillcell.odb, ECO_OUTPUT 5_4_eco_swap), and after each
+# buffered step of flow/eco_route.tcl (5_4_eco_route.odb or
+# 5_4_eco_route2.odb, ECO_OUTPUT 5_4_eco), whose new routes can move a path
+# by several picoseconds.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
 load_design $::env(ECO_INPUT) 5_route.sdc
@@ -481,3 +482,14 @@ odb::write_db $routed $::env(RESULTS_DIR)/$::output.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::output.sdc
 extract $::output
 report_state after
+
+# A miss left on the written database's extraction is marked in
+# OUTPUT.misses, from which the stage's recipe decides on a second buffered
+# round.
+file delete $::env(RESULTS_DIR)/${::output}.misses
+if { [violations] } {
+  set channel [open $::env(RESULTS_DIR)/${::output}.misses w]
+  puts $channel "setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  close $channel
+  puts "ECO: misses left on $::output, marked in $::output.misses"
+}

@@ -772,6 +772,97 @@ foreach top [$block getInsts] {
   error "clock adjustments: $message"
 }
 read_sdc $::env(FLOW_SDC)
+# LATE PORT REGISTERS
+# The sign-off clock check holds every port register within 50 ps of its
+# clock's flop mean at SS. A leaf buffer far from its gate is reached through
+# a row of repeaters of about 20 ps each, so the port registers on such a
+# leaf can arrive late. Where the port registers of a leaf arrive more than
+# PORT_REGISTER_MAX_LATE ps after the mean (placement estimate, SS), the
+# leaf buffer's input is moved ahead of the repeater that drives it alone,
+# and that repeater goes, as long as every load of the net above stays under
+# the tree's slew target (CLOCK_SLEW_MARGIN percent under the limit).
+proc late_port_registers { } {
+  set block [ord::get_db_block]
+  set registers [scan_port_registers]
+  set target [expr { $::clock_max_transition * (1.0 - $::env(CLOCK_SLEW_MARGIN) / 100.0) }]
+  set limit $::env(PORT_REGISTER_MAX_LATE)
+  set removed 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set root [[$block findBTerm [get_full_name $source]] getNet]
+      set flops [clock_sinks $root]
+      if { [llength $flops] == 0 } {
+        continue
+      }
+      set mean [mean_arrival $flops]
+      set leaves [dict create]
+      foreach pin $flops {
+        set inst [$block findInst [string range $pin 0 end-4]]
+        if { $inst eq "NULL" } {
+          error "late port registers: no instance for $pin"
+        }
+        if { [dict exists $registers $inst]
+             && [get_property [get_pins $pin] arrival_max_rise] - $mean > $limit } {
+          dict lappend leaves [[$inst findITerm CLK] getNet] $pin
+        }
+      }
+      dict for {net pins} $leaves {
+        set driver [[$net getFirstOutput] getInst]
+        if { ![string match BUF* [[$driver getMaster] getName]] } {
+          puts [format "Late port registers on %s: %.1f ps after the mean of %s, driven by a gate"             [$net getName] [expr { [mean_arrival $pins] - $mean }] [get_full_name $clock]]
+          continue
+        }
+        set head [$driver findITerm A]
+        set head_pin [get_pins [iterm_name $head]]
+        set cut {}
+        while { [mean_arrival $pins] - $mean > $limit } {
+          set lower [$head getNet]
+          set output [$lower getFirstOutput]
+          if { $output eq "NULL" || [llength [$lower getITerms]] != 2 || [$lower getBTerms] ne "" } {
+            break
+          }
+          set repeater [$output getInst]
+          if { ![string match BUF* [[$repeater getMaster] getName]] } {
+            break
+          }
+          set higher [[$repeater findITerm A] getNet]
+          $head disconnect
+          $head connect $higher
+          estimate_parasitics -placement
+          set worst 0.0
+          foreach iterm [$higher getITerms] {
+            if { [$iterm isInputSignal] } {
+              set worst [expr { max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max]) }]
+            }
+          }
+          if { $worst > $target } {
+            $head disconnect
+            $head connect $lower
+            estimate_parasitics -placement
+            break
+          }
+          lappend cut "[$repeater getName] ([format %.1f $worst] ps above)"
+          odb::dbInst_destroy $repeater
+          odb::dbNet_destroy $lower
+          estimate_parasitics -placement
+          incr removed
+        }
+        puts [format "Late port registers on %s (%d of them): %.1f ps after the mean of %s; repeaters removed: %s" \
+          [$net getName] [llength $pins] [expr { [mean_arrival $pins] - $mean }] [get_full_name $clock] \
+          [expr { [llength $cut] ? [join $cut ", "] : "none" }]]
+      }
+    }
+  }
+  puts "Late port registers: $removed repeaters removed"
+}
+
+if { [info exists ::env(PORT_REGISTER_MAX_LATE)] } {
+  source $::scan_order_script
+  if { [catch { late_port_registers } message] } {
+    puts $::errorInfo
+    error "late port registers: $message"
+  }
+}
 if { [info exists ::env(CLOCK_SLEW_MARGIN)] } {
   repair_tree_slew "after the adjustments"
 }

@@ -48,8 +48,9 @@ foreach inst [input_cone $array_registers] {
 }
 
 # ARRAY REGION
-# Over the weight macros, from the first row above the band, as tall as the
-# array's own cells need at the floorplan utilization.
+# Over the weight macros, from the first row above them that runs over them
+# (more than 10 um of it within their span, so not a channel's stub), as tall
+# as the array's own cells need at the floorplan utilization.
 set span_x0 1e9
 set span_x1 -1e9
 set band_top 0.0
@@ -58,8 +59,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set band_top [expr { max($band_top, [ord::dbu_to_microns [$box yMax]]) }]
   if { [string match u_wmem* [$inst getName]] } {
+    set band_top [expr { max($band_top, [ord::dbu_to_microns [$box yMax]]) }]
     set span_x0 [expr { min($span_x0, [ord::dbu_to_microns [$box xMin]]) }]
     set span_x1 [expr { max($span_x1, [ord::dbu_to_microns [$box xMax]]) }]
   }
@@ -67,7 +68,10 @@ foreach inst [$block getInsts] {
 set rows [dict create]
 foreach row [$block getRows] {
   set y [ord::dbu_to_microns [lindex [$row getOrigin] 1]]
-  if { $y >= $band_top } {
+  set row_box [$row getBBox]
+  set overlap [expr { min($span_x1, [ord::dbu_to_microns [$row_box xMax]])
+                      - max($span_x0, [ord::dbu_to_microns [$row_box xMin]]) }]
+  if { $y >= $band_top && $overlap > 10.0 } {
     dict set rows [format %.3f $y] $row
   }
 }

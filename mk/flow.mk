@@ -110,15 +110,26 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done $(if $(wildcard $(
 # Repairs slew, capacitance, setup and hold on the routed database with
 # extracted parasitics: Vt swaps (flow/eco.tcl), then buffers and new sizes
 # with a new detailed route where a miss is left (flow/eco_route.tcl), then
-# Vt swaps again on the new routes. The routed database before it stays as
+# Vt swaps again on the new routes. Where that last swap step still finds a
+# miss (5_4_eco.misses), a second buffered step and swap step follow, from
+# the guides of the first. The routed database before it stays as
 # 5_3_fillcell.odb, and the result takes the name that the flow's finishing
 # steps read.
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done $(if $(wildcard $(RESULTS)/5_4_eco.odb),,FORCE)
-	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_swap.odb $(RESULTS)/5_4_eco_route.odb
+	rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_swap.odb $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco_route2.odb \
+	  $(RESULTS)/5_4_eco.misses $(RESULTS)/5_4_eco_first.odb $(RESULTS)/5_4_eco_first.spef $(RESULTS)/5_4_eco_first.sdc
 	ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_swap $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	ECO_INPUT=5_4_eco_route.odb ECO_OUTPUT=5_4_eco ECO_LAST=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(RESULTS)/5_4_eco.misses ]; then \
+	  cat $(RESULTS)/5_4_eco.misses && \
+	  for ext in odb spef sdc; do cp $(RESULTS)/5_4_eco.$$ext $(RESULTS)/5_4_eco_first.$$ext || exit 1; done && \
+	  ECO_ROUTE_INPUT=5_4_eco_first ECO_ROUTE_OUTPUT=5_4_eco_route2 ECO_ROUTE_GUIDES=5_4_eco_route.guide \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route2 && \
+	  ECO_INPUT=5_4_eco_route2.odb ECO_OUTPUT=5_4_eco ECO_LAST=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco2 \
+	  || exit 1; \
+	fi
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	touch $@
