@@ -277,21 +277,28 @@ access it.
 The ICG test enable is ``scan_en``, so every gate is transparent during shift.
 
 The tree is built by the flow's tree builder from x4 to x12 buffers below
-an x24 root, with x4 leaf buffers and no dummy loads, and then balanced by
-``flow/post_cts.tcl``. The SDC sets a clock transition limit of 60 ps
-(``set_max_transition -clock_path``), the registers' limit at TT, and every
-pin of the tree must meet it at every corner and mode. The clock report
-checks it and fails on any pin over. The default flow does not build its tree
-to it: on run r14, 112 of 8,113 tree pins were over it at SS, up to 142.3 ps
-at a leaf buffer of the requantizer clock, and the miss is listed as open.
-Flow variant ``r12`` characterizes the tree builder's stages for the limit,
-gives a tree cell whose loads slew past 54 ps at SS on the placement
-estimate the next size of its kind, and splits a net still over behind the
-strongest cell. Its trees met the limit only with a large hold repair (run
-record Toward release 1.2 and 1.2.1). Double spacing on the trunk and branch
-nets (those that drive only tree cells) was tried at global route and is not
-used: with the clock nets held to M4 and M5 it overflowed both layers (same
-record, section Global route and the trunk and branch spacing).
+an x24 root, with x4 leaf buffers and no dummy loads, and then repaired and
+balanced by ``flow/post_cts.tcl``. The SDC sets a clock transition limit of
+60 ps (``set_max_transition -clock_path``), the registers' limit at TT, and
+every pin of the tree must meet it at every corner and mode. The clock
+report checks it at SS, TT and FF and fails on any pin over. The tree
+builder sizes its stages for the kit's 320 ps, so the tree's slew is
+repaired once after the builder and once after the balancing steps:
+repeaters on tree wires over 40 um, then the next size of its kind for each
+tree cell whose loads slew past 48 ps at SS on the placement estimate (20%
+under the limit), then a split of the net's loads behind a BUFx12f where
+the strongest cell is still over. Port registers of a leaf that arrive more
+than 35 ps after their clock's flop mean (estimate) lose the repeaters that
+drive that leaf alone, within the same slew target. On the routed and
+extracted database, the ECO stage gives a tree net whose loads slew past
+54 ps its driver's next size. The clock nets are held to M4 and M5; M4 is
+the horizontal layer that the macros block, so a tree net that crosses a
+macro east to west cannot run straight over it. Run r16's routed tree
+(before its ECO) had two such nets over the limit (Known issues in the
+README). Double spacing on the trunk and branch nets (those that drive only
+tree cells) was tried at global route and is not used: with the clock nets
+held to M4 and M5 it overflowed both layers (run record Toward release 1.2
+and 1.2.1, section Global route and the trunk and branch spacing).
 
 Once the tree stands, the scan chains are put in order of clock arrival (eight balanced chains, seven on ``clk`` and one on ``pclk``,
 none ending on a synchroniser's first stage), so that a shift path mostly

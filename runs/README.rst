@@ -411,6 +411,22 @@ detailed routing and DRC were not run at this point of the flow.
      - 0
      - 40.24 mW; standard cells 19.97 mW over the frames; 8,439.2 um2; SLVT 1.1%; port skew 25.1 ps; detailed route 32 min, 0 violations
      - 65,380
+   * - r15, tree built to the 60 ps clock transition limit (``0b00d23`` with the ECO clock slew repair), 14 threads
+     - sign-off; SIGNOFF FAIL (hold FF, port skew, views); the clock report fails on ``u_act0.u_sram/clk`` (83.8 ps SS); runs/r16.rst
+     - +15.7 SS, +165.3 TT, +230.4 FF
+     - 0.0
+     - -3.8 FF
+     - 0
+     - 40.63 mW; port skew 52.4 ps in func at SS (limit 50); wire 651 mm
+     - 66,157
+   * - r16, row bay under the upper activation SRAM, late port registers, second ECO round (``be4284d``), 14 threads
+     - detailed route and the ECO's first swap step; ECO route, sign-off not finished; runs/r16.rst
+     - +25.0 (flow's extraction, after the first swaps)
+     - 0.0
+     - +2.3 FF (same)
+     - 0
+     - routed tree: ``delaynet_0_clk`` 155.9 ps, ``delaynet_2_clk`` 105.2 ps before the ECO
+     - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
 clocks, extracted parasitics, SS, TT and FF.
@@ -418,4 +434,4 @@ clocks, extracted parasitics, SS, TT and FF.
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
 :doc:`eco`, :doc:`slices`, :doc:`power`, :doc:`release`,
-:doc:`release_1.2` and :doc:`r14`.
+:doc:`release_1.2`, :doc:`r14` and :doc:`r16`.

@@ -27,12 +27,20 @@ views not yet committed. With those entries (`ff0c527`) and the views
 
     SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-`signoff/pending` holds one row, the project's own: the clock report reads
-112 of 8,113 tree pins over the 60 ps clock transition limit at SS (worst
-142.3 ps at a requantizer leaf buffer's input; 76 at FF), because the
-default flow does not build its tree to the limit, and `make signoff` fails
-on it. Every other own check passed on r14. `signoff run --release` was not
-run on r14, and no release was made from it.
+`signoff/pending` is empty. The clock report reads 112 of 8,113 tree pins
+of r14 over the 60 ps clock transition limit at SS (worst 142.3 ps at a
+requantizer leaf buffer's input; 76 at FF), and `make signoff` fails on it;
+that miss and the flow's work on it are under Known issues below. Every
+other own check passed on r14. `signoff run --release` was not run on r14,
+and no release was made from it.
+
+The flow on main is no longer the one that built r14: from `be4284d` it
+builds its clock tree to the clock transition limit, stands the two
+activation SRAMs 5.4 um apart with rows for a clock cell between them, and
+runs a second ECO round where a miss is left. Its first full run, r16, is
+routed but not signed off (`runs/r16.rst`), so the committed views and
+`runs/signoff.csv` are still r14's, and `make signoff` on main builds r16's
+layout, not r14's.
 
 | Target | Limit | Run r14 (`6d6303f`) |
 |---|---|---|
@@ -42,7 +50,7 @@ run on r14, and no release was made from it.
 | Hold, both modes, every corner | slack >= 0, and at least +2 ps of our own at FF | +3.5 ps (FF, `u_pack.word_index_q[0]` to `u_core.u_gru.mult_b_q[6]/SI`) |
 | Test inputs in the shift mode (own session on sign-off's parasitics) | slack >= 0 | setup at SS +8.52 ns, hold at FF +0.03 ns (`scan_en` to `clk` registers); +0.15 ns into `pclk` registers; `scan_mode` hold +0.02 ns |
 | Clock port skew / clock slew at TT | 50 ps / 60 ps | 25.1 ps at SS / 44.2 ps |
-| Clock transition at every tree pin (`make clock-report`) | 60 ps at every corner and mode | **missed**: 112 of 8,113 pins over at SS, worst 142.3 ps (listed in `signoff/pending`) |
+| Clock transition at every tree pin (`make clock-report`) | 60 ps at every corner and mode | **missed**: 112 of 8,113 pins over at SS, worst 142.3 ps (Known issues) |
 | Signal slew | 320 ps | 315.2 ps SS, 296.5 ps FF |
 | Power at TT (estimate: the fakeram views' stated SRAM power) | reported | 40.24 mW (macros 20.10, clock 3.28, leakage 1.38 mW) |
 | Standard-cell power over the frames / idle ratio | reported / <= 15% | 19.97 mW / 2.34% |
@@ -91,6 +99,44 @@ Release 1.0 builds from commit `832fbd6` and release 1.1 from commit
 the constraints, the committed Liberty models and `runs/signoff.csv` are run
 r14's.
 
+## Known issues
+
+Each entry is named as the check that found it names it, with its figure,
+the run that gave it, and what limits it.
+
+- `balclutha_npu:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`: clock-path pins
+  over the SDC's 60 ps clock transition limit (`clock_max_transition`).
+  The sign-off command's `electrical` check passes them; `make
+  clock-report` fails on them.
+  - Main's signed-off design, run r14 (`6d6303f`, checked at `e3dbe11`
+    from a clean checkout): 112 pins over at SS, 77 at TT, 76 at FF, the
+    same in both modes at SS; worst `clkbuf_leaf_72_u_core.requant_clk/A`,
+    142.3 ps SS, 140.8 ps TT, 144.0 ps FF. Cause: the tree builder sizes
+    its stages for the kit's 320 ps, and its H-tree left the requantizer's
+    tap buffers each driving 8 to 20 leaf buffers over up to 120 um.
+  - Run r15 (flow of `0b00d23` with the ECO clock slew repair of
+    `be4284d`): one pin over at every corner and mode,
+    `u_act0.u_sram/clk`, 83.8 ps SS, 80.7 ps TT, 79.1 ps FF. Its clock pin
+    lay 42 um down a pin channel without rows, so the wire alone was past
+    the limit. r15 also failed sign-off on hold at FF (-3.8 ps at
+    `u_gru.u_sram/wd_in[35]`) and on port skew at SS (52.4 ps against
+    50 ps), so it is not main's design (`runs/r16.rst`).
+  - Run r16 (flow of `be4284d`): at the tree stage `u_act0.u_sram/clk`
+    slewed 22 ps (estimate, SS) from a buffer in the new rows beside it,
+    and the late port registers were 20.1 ps after the mean. Routed, on
+    the flow's extraction at SS before the ECO, `delaynet_0_clk` slewed
+    155.9 ps and `delaynet_2_clk` 105.2 ps; with their drivers upsized to
+    BUFx24 by the ECO, still 115.1 and 101.0 ps on the same routes. Cause:
+    the root delay chain stands in the pin channel between `u_wmem2` and
+    `u_wmem3` and drives a branch 39 um east, across `u_wmem3`; clock nets
+    are held to M4 and M5, and M4, the horizontal layer, is blocked over
+    the macros, so the route goes round the macro. r16's ECO route, final
+    stage, sign-off and clock report had not finished when this was
+    written; its figures after the ECO are not known.
+  - Not yet tried: clock nets on M4 to M6 (or M7), so that a branch can
+    cross a macro on M6; delay-chain cells kept out of the pin channels.
+
 ## Toward release 1.2 and 1.2.1 (not made)
 
 Release 1.2 is to carry spare cells in its base layers, and release 1.2.1
@@ -118,8 +164,7 @@ database at `27fc6f2`. What stands (`runs/release_1.2.rst`):
   gates and 4 spare flops in 19 clusters and is proved equal to the patched
   synthesis. The plan had estimated 16 to 20 gates.
 - The clock transition limit (60 ps at every tree pin, at SS too) is in
-  the SDC, and `make clock-report` judges it on every flow (run r14: 112 of
-  8,113 pins over at SS). Six tree runs of the candidate have not yet given
+  the SDC, and `make clock-report` judges it on every flow (Known issues). Six tree runs of the candidate have not yet given
   a tree that meets the limit without a large hold repair (3,585 hold
   buffers against 852 in one run).
 - Double spacing on the tree's trunk and branch nets was judged at global
