@@ -420,12 +420,12 @@ detailed routing and DRC were not run at this point of the flow.
      - 40.63 mW; port skew 52.4 ps in func at SS (limit 50); wire 651 mm
      - 66,157
    * - r16, row bay under the upper activation SRAM, late port registers, second ECO round (``be4284d``), 14 threads
-     - detailed route and the ECO's first swap step; ECO route, sign-off not finished; runs/r16.rst
-     - +25.0 (flow's extraction, after the first swaps)
+     - through the ECO; sign-off not finished; the clock report (func, SS, by hand) fails: 2 pins over, worst 119.1 ps; runs/r16.rst
+     - +15.1 (flow's extraction, after the ECO)
      - 0.0
-     - +2.3 FF (same)
+     - +4.0 FF (same)
      - 0
-     - routed tree: ``delaynet_0_clk`` 155.9 ps, ``delaynet_2_clk`` 105.2 ps before the ECO
+     - port register ``u_unpack.map_addr[6]`` 69.9 ps before the flop mean (func, SS, clock report)
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated

@@ -84,8 +84,8 @@ Synthesis was not run again (same inputs as r15's). 14 threads.
      - 19:27:24
      - before: setup -16.3 ps, hold -3.1 ps, 4 slew misses; after: setup
        +25.0 ps, hold +2.3 ps, no slew miss
-   * - ECO, buffered step
-     - not finished in this record
+   * - ECO, buffered step and last swap step
+     - about 19:56
      - clock slew on the extraction: ``delaynet_0_clk`` 155.9 ps,
        ``delaynet_2_clk`` 105.2 ps, ``u_act0.sram_clk`` 55.1 ps; drivers
        upsized (``delaybuf_0_clk`` BUFx4f to BUFx24, ``delaybuf_2_clk``
@@ -101,6 +101,17 @@ horizontal layer and the macros block it, so these nets go round the
 macro. The layout picture is the routed database before the ECO
 (``runs/r16_routed.png``).
 
-Not done in this record: r16's ECO route and last swap step, fill, GDS,
-views, sign-off and own checks, and its clock report at the routed and
-repaired database.
+The buffered step's route ended with 0 violations, and the last swap step
+gave setup +15.1 ps and hold +4.0 ps with no slew or capacitance miss, so
+no second round ran. The clock report script, run by hand on
+``5_4_eco.odb`` with ``5_4_eco.spef`` (func, SS only), failed::
+
+   [ERROR CHK-0010] FAIL 2 clock pins slew past 60.0 ps in func at slow, worst 119.1 ps at wire13400/A
+   | func | slow | clk | 6535 | 21 | 380.8 | 444.0 | 133.1 | -69.9 (u_unpack.map_addr[6]$_DFFE_PP_) | 119.1 (wire13400/A) |
+
+The clock's flop mean is 380.8 ps (r15: 327.8 ps), and the earliest port
+register, ``u_unpack.map_addr[6]``, lies 69.9 ps before it, past the
+sign-off port skew limit of 50 ps.
+
+Not done in this record: r16's fill, GDS, views, sign-off and own checks,
+and the clock report's other corners and modes.

@@ -131,9 +131,15 @@ the run that gave it, and what limits it.
     the root delay chain stands in the pin channel between `u_wmem2` and
     `u_wmem3` and drives a branch 39 um east, across `u_wmem3`; clock nets
     are held to M4 and M5, and M4, the horizontal layer, is blocked over
-    the macros, so the route goes round the macro. r16's ECO route, final
-    stage, sign-off and clock report had not finished when this was
-    written; its figures after the ECO are not known.
+    the macros, so the route goes round the macro. After r16's ECO
+    (buffered step and last swap step: setup +15.1 ps, hold +4.0 ps on the
+    flow's extraction), the clock report script on the ECO's database and
+    SPEF, func at SS only, read 2 pins over, worst 119.1 ps at
+    `wire13400/A`; the same run put the clock's flop mean at 380.8 ps
+    (r15: 327.8 ps), which leaves the port register
+    `u_unpack.map_addr[6]` 69.9 ps early against the 50 ps port skew
+    limit. r16's final stage, sign-off and the other corners and modes of
+    the clock report had not finished when this was written.
   - Not yet tried: clock nets on M4 to M6 (or M7), so that a branch can
     cross a macro on M6; delay-chain cells kept out of the pin channels.
 
