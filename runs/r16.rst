@@ -113,5 +113,16 @@ The clock's flop mean is 380.8 ps (r15: 327.8 ps), and the earliest port
 register, ``u_unpack.map_addr[6]``, lies 69.9 ps before it, past the
 sign-off port skew limit of 50 ps.
 
-Not done in this record: r16's fill, GDS, views, sign-off and own checks,
-and the clock report's other corners and modes.
+The same ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` then ran the
+final stage, the sign-off command and the own checks (ended about 20:45)::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.06993 ns (at most 0.05), u_unpack.map_addr[6]$_DFFE_PP_/CLK at 0.3109, mean 0.3809; 19 of 340 port registers over
+                      fail port_skew/func/TT/clk: 0.053773 ns (at most 0.05), ... 12 of 340 port registers over
+   FAIL  rebuilt      the committed views are r14's
+   SIGNOFF FAIL balclutha_npu (not signed off): 27 passed; failed: clocks, rebuilt
+
+The clock report failed at every corner and mode on 2 pins, worst
+``wire13400/A``: 119.1 ps SS, 116.6 ps TT, 116.1 ps FF. The figures that
+``--record`` wrote to ``runs/signoff.csv`` were not kept, since r16 is not
+signed off.

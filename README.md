@@ -138,8 +138,10 @@ the run that gave it, and what limits it.
     `wire13400/A`; the same run put the clock's flop mean at 380.8 ps
     (r15: 327.8 ps), which leaves the port register
     `u_unpack.map_addr[6]` 69.9 ps early against the 50 ps port skew
-    limit. r16's final stage, sign-off and the other corners and modes of
-    the clock report had not finished when this was written.
+    limit. r16's sign-off: SIGNOFF FAIL on port skew (69.9 ps SS, 53.8 ps
+    TT) and the views; slack passed at every corner. Its clock report:
+    2 pins over at every corner and mode, worst `wire13400/A` 119.1 ps SS,
+    116.6 ps TT, 116.1 ps FF.
   - Not yet tried: clock nets on M4 to M6 (or M7), so that a branch can
     cross a macro on M6; delay-chain cells kept out of the pin channels.
 
