@@ -158,6 +158,18 @@ export ECO_ROUNDS = 3
 # Tree pins within the clock transition limit less this margin, in percent,
 # on the extraction (flow/eco_route.tcl, CLOCK TREE SLEW)
 export ECO_CLOCK_SLEW_MARGIN = 10
+# Port registers on the extraction (flow/port_skew.tcl): more than
+# ECO_PORT_SKEW_LIMIT ps from their clock's mean, the buffered step brings
+# them to within ECO_PORT_SKEW_TARGET ps, early ones behind up to
+# ECO_PORT_SKEW_BUFFERS delay buffers; more than ECO_PORT_SKEW_MISS ps after
+# a swap step is a miss. Sign-off allows 50 ps. The test inputs are held low
+# to find the function mode's port registers.
+export ECO_PORT_SKEW_LIMIT = 35
+export ECO_PORT_SKEW_TARGET = 20
+export ECO_PORT_SKEW_MISS = 45
+export ECO_PORT_SKEW_BUFFERS = 6
+export ECO_PORT_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+export ECO_PORT_SKEW_TEST_INPUTS = scan_en scan_mode
 
 # OWN CHECKS
 # The typical corner's Liberty, for the clock report's session at TT

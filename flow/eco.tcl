@@ -5,6 +5,7 @@
 # by several picoseconds.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
+source [file join [file dirname [file normalize [info script]]] port_skew.tcl]
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set ::output $::env(ECO_OUTPUT)
@@ -486,10 +487,13 @@ report_state after
 # A miss left on the written database's extraction is marked in
 # OUTPUT.misses, from which the stage's recipe decides on a second buffered
 # round.
+# A port register more than ECO_PORT_SKEW_MISS ps from its clock's mean
+# (flow/port_skew.tcl) counts as a miss too.
 file delete $::env(RESULTS_DIR)/${::output}.misses
-if { [violations] } {
+set skew_misses [port_skew_misses]
+if { [violations] || $skew_misses > 0 } {
   set channel [open $::env(RESULTS_DIR)/${::output}.misses w]
-  puts $channel "setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  puts $channel "setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] port-skew $skew_misses"
   close $channel
   puts "ECO: misses left on $::output, marked in $::output.misses"
 }

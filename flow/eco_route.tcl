@@ -7,8 +7,10 @@
 # where the last swap step still finds a miss (mk/flow.mk, ECO).
 #
 # Only where a setup, hold, slew or capacitance miss is left after the swaps,
-# or a tree pin over the clock transition limit less ECO_CLOCK_SLEW_MARGIN
-# percent (CLOCK TREE SLEW below):
+# a tree pin over the clock transition limit less ECO_CLOCK_SLEW_MARGIN
+# percent (CLOCK TREE SLEW below), or a port register more than
+# ECO_PORT_SKEW_LIMIT ps from its clock's mean (flow/port_skew.tcl):
+# the port registers are brought toward the mean first, then
 # the resizer repairs with buffers and new sizes on the extracted parasitics
 # (no estimate is made, so every net that it does not change keeps its
 # extracted RC), only the new and resized cells are legalized, the nets whose
@@ -30,6 +32,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] clock_nets.tcl]
+source [file join [file dirname [file normalize [info script]]] port_skew.tcl]
 set input [expr { [info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "5_4_eco_swap" }]
 set output [expr { [info exists ::env(ECO_ROUTE_OUTPUT)] ? $::env(ECO_ROUTE_OUTPUT) : "5_4_eco_route" }]
 set guides [expr { [info exists ::env(ECO_ROUTE_GUIDES)] ? $::env(ECO_ROUTE_GUIDES) : "route.guide" }]
@@ -55,7 +58,8 @@ set ::hold_keep [expr { [info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEE
 proc violations { } {
   return [expr { [sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < $::hold_keep
                  || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-                 || [llength [clock_slew_over]] > 0 }]
+                 || [llength [clock_slew_over]] > 0
+                 || [llength [port_skew_over [port_skew_rows [port_skew_registers]] $::env(ECO_PORT_SKEW_LIMIT)]] > 0 }]
 }
 
 # CLOCK TREE SLEW
@@ -178,6 +182,7 @@ global_route -start_incremental
 # Changed nets have no parasitics until they are routed: the resizer reads
 # them from the wire load model (EST-0027), so the step is checked by the
 # extraction of the swap step that follows it.
+puts "ECO route: [repair_port_skew] clock tree cells added or removed for the port registers"
 puts "ECO route: [repair_clock_slew] clock tree cells resized"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 if { [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) } {

@@ -65,7 +65,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,ROUTING,,$(wildcard flow/pre_grt.tcl flow/clock_nets.tcl))
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl))
+	$(call stage_hash,$<,ECO,,$(wildcard flow/eco.tcl flow/eco_route.tcl flow/clock_nets.tcl flow/port_skew.tcl))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,FINISH,,)
