@@ -291,12 +291,17 @@ the strongest cell is still over. Port registers of a leaf that arrive more
 than 35 ps after their clock's flop mean (estimate) lose the repeaters that
 drive that leaf alone, within the same slew target. On the routed and
 extracted database, the ECO stage gives a tree net whose loads slew past
-54 ps its driver's next size. The clock nets are held to M4 and M5; M4 is
-the horizontal layer that the macros block, so a tree net that crosses a
-macro east to west cannot run straight over it. Run r16's routed tree
-(before its ECO) had two such nets over the limit (Known issues in the
-README). Double spacing on the trunk and branch nets (those that drive only
-tree cells) was tried at global route and is not used: with the clock nets
+54 ps its driver's next size, and measures every port register against its
+clock's mean at SS and FF: one more than 35 ps early goes behind BUFx2
+delay buffers among its leaf's early port registers, one at a time, until
+the earliest is within 20 ps of the mean, and one more than 35 ps late
+loses the repeaters ahead of its leaf, as at the tree stage; more than
+45 ps off after the ECO's last swap step brings a second ECO round. The
+clock nets are held to M4 and M5; M4 is the horizontal layer that the
+macros block, so a tree net that crosses a macro east to west cannot run
+straight over it, and the routes that go round it can be past the clock
+transition limit (Known issues in the README). Double spacing on the trunk
+and branch nets (those that drive only tree cells) was tried at global route and is not used: with the clock nets
 held to M4 and M5 it overflowed both layers (run record Toward release 1.2
 and 1.2.1, section Global route and the trunk and branch spacing).
 
@@ -348,9 +353,7 @@ to its pin. Before its timing repair, global routing clocks a gate's flops
 later (useful skew) where their incoming paths miss setup and the paths
 they launch keep 60 ps: up to three of the tree's delay buffers go in front
 of that gate, enough to bring the incoming paths to +10 ps, and hold is
-repaired after. In r12 this delayed the 225 flops behind the clone of the
-GRU's gate (``next_hidden_q`` among them, 180 um from the GRU's logic) by
-three buffers.
+repaired after.
 
 Resets
 ------
@@ -500,8 +503,8 @@ into it. The two activation memories are stacked with 5.4 um between them.
 The clock pin of the lower one lies 0.4 um below its top edge on its pin
 side, 42 um down the pin channel from the channel's open end, and a wire
 that long to the macro's 25 fF clock pin is itself past the 60 ps clock
-transition limit (83.8 ps at SS behind a BUFx24 in run r15, with the memories
-0.54 um apart); the gap holds five rows of 17 um clear
+transition limit, even behind a BUFx24 at the channel's mouth; the gap
+holds five rows of 17 um clear
 of both halos, where a clock cell drives the pin over a few microns. The
 gap also keeps an M4 wire clear of the lower macro's obstruction beside the
 lowest pin of the upper one, 0.05 um above its edge.

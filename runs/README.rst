@@ -420,12 +420,21 @@ detailed routing and DRC were not run at this point of the flow.
      - 40.63 mW; port skew 52.4 ps in func at SS (limit 50); wire 651 mm
      - 66,157
    * - r16, row bay under the upper activation SRAM, late port registers, second ECO round (``be4284d``), 14 threads
-     - through the ECO; sign-off not finished; the clock report (func, SS, by hand) fails: 2 pins over, worst 119.1 ps; runs/r16.rst
+     - sign-off; SIGNOFF FAIL (port skew 69.9 ps in func at SS, 53.8 ps at TT; views); slack passed at every corner; the clock report fails on 2 pins at every corner and mode, worst ``wire13400/A`` 119.1 ps SS; runs/r16.rst
      - +15.1 (flow's extraction, after the ECO)
      - 0.0
      - +4.0 FF (same)
      - 0
-     - port register ``u_unpack.map_addr[6]`` 69.9 ps before the flop mean (func, SS, clock report)
+     - port register ``u_unpack.map_addr[6]`` 69.9 ps before the flop mean (sign-off, func, SS)
+     - 
+
+   * - r17, port registers on the routed extraction in the ECO (``66d60f4``), 14 threads
+     - sign-off; SIGNOFF PASS; the clock report fails on 2 tree pins at every corner and mode, worst ``wire13400/A`` 119.1 ps SS; runs/r17.rst
+     - +15.2 SS
+     - 0.0
+     - +3.1
+     - 0
+     - 40.98 mW; 8,670.2 um2; port register furthest from the mean 31.9 ps (clock report, func, SS); two ECO rounds
      - 
 
 From run r1's sign-off on, timing is the sign-off command's: propagated
@@ -434,4 +443,4 @@ clocks, extracted parasitics, SS, TT and FF.
 The records are :doc:`synthesis`, :doc:`placement`, :doc:`route`,
 :doc:`function`, :doc:`signoff`, :doc:`netlist`, :doc:`clock_tree`,
 :doc:`eco`, :doc:`slices`, :doc:`power`, :doc:`release`,
-:doc:`release_1.2`, :doc:`r14` and :doc:`r16`.
+:doc:`release_1.2`, :doc:`r14`, :doc:`r16` and :doc:`r17`.

@@ -3,10 +3,10 @@ Clock transition limit, runs r15 and r16
 
 Runs r15 and r16 build the design of ``6d6303f`` (main's RTL, run r14's
 netlist inputs) with flows that build the clock tree to the SDC's 60 ps
-clock transition limit. Neither is signed off: r15 failed sign-off, and
-r16 was routed but its ECO, final stage and sign-off had not finished when
-this record was written. Main's signed-off design stays run r14
-(``runs/r14.rst``). Timing figures are the flow's own (OpenSTA on the
+clock transition limit. Both ran to the end of ``make signoff``, and
+neither is signed off: r15 failed sign-off on hold at FF, port skew and the
+views, r16 on port skew and the views. The last signed-off layout stays run
+r14 (``runs/r14.rst``). Timing figures are the flow's own (OpenSTA on the
 flow's extraction at SS and FF) unless sign-off is named.
 
 Run r15

@@ -8,61 +8,45 @@ dense layer, a 48-unit GRU whose state carries across frames and a 16-class
 output layer. The block `balclutha_npu` is one flat ASAP7 level with ten SRAM
 macros, built for 1.0 GHz.
 
-![Routed layout of run r14 (main's design, final database): the macro band along the south edge, logic above it](runs/r14_final.png)
+![Routed layout of run r17 (main's design, final database): the macro band along the south edge, logic above it](runs/r17_final.png)
 
-**Status: main's design is run r14, commit `6d6303f`: SIGNOFF PASS from the
-sign-off command; `make signoff` fails on one listed miss, the clock
-transition limit at the tree's own pins.** Commit `6d6303f` takes the frame
-at the edge that accepts the 384th map beat: the pending clear (one written
-at that edge included), the previous-map and hidden-state flags and the lock
-are taken there, and the frame start waits only for a weight-window access
-in flight, so no other register access moves it. One `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` from a clean checkout of `6d6303f` with
-an empty `build/` (2026-12-29, 14:35 to 17:02 UTC) built the new layout with
-release 1.1's flow; its sign-off then failed only on two entries that the
-configuration lacked once the shift mode timed the test inputs, and on the
-views not yet committed. With those entries (`ff0c527`) and the views
-(`2facee1`), the sign-off command on the same database gave (run record
-`runs/r14.rst`, output `runs/signoff_r14.txt`):
+**Status: main's design is run r17, built by main's flow (commit `66d60f4`
+and later): SIGNOFF PASS from the sign-off command; `make signoff` fails on
+one listed miss, the clock transition limit at the tree's own pins (Known
+issues).** Main's flow builds the clock tree to the clock transition limit,
+stands the two activation SRAMs 5.4 um apart with rows for a clock cell
+between them, brings every port register to within 35 ps of its clock's
+mean on the routed extraction in the ECO stage (`flow/port_skew.tcl`), and
+runs a second ECO round where a miss is left. One `make route
+NUM_CORES=14` from an empty `build/`, then `make eco`, `make views`, `make
+update-views` and `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`
+(2026-12-31) built r17 and gave (run record `runs/r17.rst`, output
+`runs/signoff_r17.txt`):
 
     SIGNOFF PASS balclutha_npu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-`signoff/pending` is empty. The clock report reads 112 of 8,113 tree pins
-of r14 over the 60 ps clock transition limit at SS (worst 142.3 ps at a
-requantizer leaf buffer's input; 76 at FF), and `make signoff` fails on it;
-that miss and the flow's work on it are under Known issues below. Every
-other own check passed on r14. `signoff run --release` was not run on r14,
-and no release was made from it.
+The committed views and `runs/signoff.csv` are r17's. `signoff/pending` is
+empty. `signoff run --release` was not run on r17, and no release was made
+from it. The figures below are r17's where a run is named; the rest were
+not read again for r17.
 
-The flow on main is no longer the one that built r14: from `be4284d` it
-builds its clock tree to the clock transition limit, stands the two
-activation SRAMs 5.4 um apart with rows for a clock cell between them, and
-runs a second ECO round where a miss is left. Its first full run, r16, is
-routed but not signed off (`runs/r16.rst`), so the committed views and
-`runs/signoff.csv` are still r14's, and `make signoff` on main builds r16's
-layout, not r14's.
-
-| Target | Limit | Run r14 (`6d6303f`) |
+| Target | Limit | Run r17 |
 |---|---|---|
-| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 |
-| `clk` setup, function | slack >= 0 | +15.7 ps SS (`u_pe.weight_q[3]` to `product[14]` in column 6, row 3), +161.6 ps TT, +226.7 ps FF |
-| Shift mode setup, SS | slack >= 0 | +5.61 ns |
-| Hold, both modes, every corner | slack >= 0, and at least +2 ps of our own at FF | +3.5 ps (FF, `u_pack.word_index_q[0]` to `u_core.u_gru.mult_b_q[6]/SI`) |
-| Test inputs in the shift mode (own session on sign-off's parasitics) | slack >= 0 | setup at SS +8.52 ns, hold at FF +0.03 ns (`scan_en` to `clk` registers); +0.15 ns into `pclk` registers; `scan_mode` hold +0.02 ns |
-| Clock port skew / clock slew at TT | 50 ps / 60 ps | 25.1 ps at SS / 44.2 ps |
-| Clock transition at every tree pin (`make clock-report`) | 60 ps at every corner and mode | **missed**: 112 of 8,113 pins over at SS, worst 142.3 ps (Known issues) |
-| Signal slew | 320 ps | 315.2 ps SS, 296.5 ps FF |
-| Power at TT (estimate: the fakeram views' stated SRAM power) | reported | 40.24 mW (macros 20.10, clock 3.28, leakage 1.38 mW) |
-| Standard-cell power over the frames / idle ratio | reported / <= 15% | 19.97 mW / 2.34% |
-| Static IR drop (estimate) | <= 2% | 0.92% (6.41 mV, VDD) |
-| Cells / cell area / utilisation | 100,000 planned | 65,380 / 8,439.2 um2 / 53.0% of the free core |
-| Wire / vias / detailed route | M2 to M7 | 652 mm / 722,994 / 0 violations in 32 min at 14 threads |
-| DRC, routing rules, LVS (metal traced) | no marker | pass |
-| SLVT share / gated flops | <= 32% / >= 95% | 1.1% / 99.83% |
-| Slice registers | within 2 um | 0.000 um (1,536) |
-| Liberty models against the flat block | within 5 ps | 1.15 ps SS, 1.11 ps FF |
-| Coverage / mutants | 90% / 85% of 30, 70% of 20 | 99.4% lines, 99.0% branches / 28 of 30, 19 of 20 (the interface bench alone 27 of 30) |
-| Gate-level bench, equivalence, constraints, views rebuilt | pass | pass |
+| Frame latency | frame_cycles x columns <= 80,000 | 8,417 x 8 = 67,336 (sign-off bench) |
+| `clk` setup, function | slack >= 0 | +15.2 ps SS (sign-off; flow's extraction +15.2 ps) |
+| Hold, both modes, every corner | slack >= 0, and at least +2 ps of our own at FF | +3.1 ps (sign-off) |
+| Clock port skew | 50 ps | sign-off `clocks` passes; clock report, function mode: 31.9 ps SS, 30.0 ps TT, 31.1 ps FF (`u_reset_clk.stage1_q`) |
+| Clock transition at every tree pin (`make clock-report`) | 60 ps at every corner and mode | **missed**: 2 of 8,351 pins over, worst `wire13400/A` 119.1 ps SS, 116.6 ps TT, 116.1 ps FF (Known issues) |
+| Power at TT (estimate: the fakeram views' stated SRAM power) | reported | 40.98 mW (sign-off) |
+| Cell area | 100,000 cells planned | 8,670.2 um2 (sign-off) |
+| Wire / detailed route | M2 to M7 | 681 mm (sign-off); 0 violations after the ECO's last route |
+| DRC, routing rules, LVS (metal traced), gate-level bench, equivalence, constraints, views rebuilt, coverage, mutants, IR drop | pass | pass (sign-off) |
+
+The clock report's shift-mode rows list `u_regs.staging_q[172]` 66.6 ps
+before the `clk` mean at SS (51.3 ps TT) among the registers that it joins
+to a port in that mode (the test inputs free); the sign-off command's
+`clocks` check passes the shift mode, and the ECO's port register step
+judges the function mode's port registers and the chain ends only.
 
 Releases 1.0 and 1.1 carry the frame-start fault that `6d6303f` mends: in
 them a STATUS read or any other register access near the last map beat
@@ -95,9 +79,7 @@ then did not judge.
 
 Release 1.0 builds from commit `832fbd6` and release 1.1 from commit
 `2dfa429` (each with its flow, its committed views and its
-`runs/signoff.csv`). On main the flow is still release 1.1's, while the RTL,
-the constraints, the committed Liberty models and `runs/signoff.csv` are run
-r14's.
+`runs/signoff.csv`).
 
 ## Known issues
 
@@ -108,50 +90,23 @@ the run that gave it, and what limits it.
   `slew/shift/SS`, `slew/shift/TT` and `slew/shift/FF`: clock-path pins
   over the SDC's 60 ps clock transition limit (`clock_max_transition`).
   The sign-off command's `electrical` check passes them; `make
-  clock-report` fails on them.
-  - Main's signed-off design, run r14 (`6d6303f`, checked at `e3dbe11`
-    from a clean checkout): 112 pins over at SS, 77 at TT, 76 at FF, the
-    same in both modes at SS; worst `clkbuf_leaf_72_u_core.requant_clk/A`,
-    142.3 ps SS, 140.8 ps TT, 144.0 ps FF. Cause: the tree builder sizes
-    its stages for the kit's 320 ps, and its H-tree left the requantizer's
-    tap buffers each driving 8 to 20 leaf buffers over up to 120 um.
-  - Run r15 (flow of `0b00d23` with the ECO clock slew repair of
-    `be4284d`): one pin over at every corner and mode,
-    `u_act0.u_sram/clk`, 83.8 ps SS, 80.7 ps TT, 79.1 ps FF. Its clock pin
-    lay 42 um down a pin channel without rows, so the wire alone was past
-    the limit. r15 also failed sign-off on hold at FF (-3.8 ps at
-    `u_gru.u_sram/wd_in[35]`) and on port skew at SS (52.4 ps against
-    50 ps), so it is not main's design (`runs/r16.rst`).
-  - Run r16 (flow of `be4284d`): at the tree stage `u_act0.u_sram/clk`
-    slewed 22 ps (estimate, SS) from a buffer in the new rows beside it,
-    and the late port registers were 20.1 ps after the mean. Routed, on
-    the flow's extraction at SS before the ECO, `delaynet_0_clk` slewed
-    155.9 ps and `delaynet_2_clk` 105.2 ps; with their drivers upsized to
-    BUFx24 by the ECO, still 115.1 and 101.0 ps on the same routes. Cause:
-    the root delay chain stands in the pin channel between `u_wmem2` and
-    `u_wmem3` and drives a branch 39 um east, across `u_wmem3`; clock nets
-    are held to M4 and M5, and M4, the horizontal layer, is blocked over
-    the macros, so the route goes round the macro. After r16's ECO
-    (buffered step and last swap step: setup +15.1 ps, hold +4.0 ps on the
-    flow's extraction), the clock report script on the ECO's database and
-    SPEF, func at SS only, read 2 pins over, worst 119.1 ps at
-    `wire13400/A`; the same run put the clock's flop mean at 380.8 ps
-    (r15: 327.8 ps), which leaves the port register
-    `u_unpack.map_addr[6]` 69.9 ps early against the 50 ps port skew
-    limit. r16's sign-off: SIGNOFF FAIL on port skew (69.9 ps SS, 53.8 ps
-    TT) and the views; slack passed at every corner. Its clock report:
-    2 pins over at every corner and mode, worst `wire13400/A` 119.1 ps SS,
-    116.6 ps TT, 116.1 ps FF.
-  - Not yet tried: clock nets on M4 to M6 (or M7), so that a branch can
-    cross a macro on M6; delay-chain cells kept out of the pin channels.
+  clock-report` fails on them. Figure: run r17 (`66d60f4`), 2 of 8,351 tree pins over at every corner and mode, worst `wire13400/A` 119.1 ps SS, 116.6 ps TT, 116.1 ps FF.
+  What limits it: the root delay chain of `clk` (`delaybuf_0_clk`,
+  `delaybuf_2_clk`) stands at x = 190.4 um in the pin channel between
+  `u_wmem2` and `u_wmem3` and drives a branch 39 um east, across
+  `u_wmem3`. Clock nets are held to M4 and M5, and M4, the horizontal
+  layer, is blocked over the macros, so the route goes round the macro;
+  with both drivers at BUFx24 (the ECO's clock slew repair) the two nets
+  still slew about 115 and 101 ps at SS. Not yet tried: clock nets on M4
+  to M6 (or M7), so that a branch can cross a macro on M6; delay-chain
+  cells kept out of the pin channels.
 
 ## Toward release 1.2 and 1.2.1 (not made)
 
 Release 1.2 is to carry spare cells in its base layers, and release 1.2.1
 to add IRQ_STATUS.OVERRUN (`doc/interface.rst`, Map overrun) in metal alone
-on them. Neither is built or signed off. The default flow and `make
-signoff` build main's design (run r14), which has no spare cells; the
-release 1.2 candidate is flow variant `r12` (`flow/variant_r12.mk`,
+on them. Neither is built or signed off. The default flow places no spare
+cells; the release 1.2 candidate is flow variant `r12` (`flow/variant_r12.mk`,
 `make signoff FLOW_VARIANT=r12`), and the release 1.2.1 sources are the
 patches in `eco/`. The patches, `make eco-src eco-test eco-bench eco-synth`
 and the metal-change scripts (`scripts/eco_patch.py`, `scripts/eco_apply.tcl`)
@@ -320,7 +275,7 @@ register-read response); runs r5 to r10 are the frozen RTL.
 
 ## Targets and measured results of release 1.1
 
-Main's design, run r14, has its own table at the top of this file. Each
+Main's design, run r17, has its own table at the top of this file. Each
 figure below is the release 1.1 run's (`make signoff` from a clean checkout
 of `2dfa429`, then `signoff run --release`; `runs/release.rst`); release
 1.0's are in the table above and in `runs/release.rst`.
@@ -369,8 +324,8 @@ abstract LEF (pins on their edges, obstructions on M1 to M7, supply pins on
 M9), Liberty models at SS and FF (each written in a session of its own
 corner, from constraints without the clock port's driving cell), the routed
 netlist, the SPEF and the SDC of each mode. The LEF and both Liberty models
-are committed in `views/` (run r14's, which sign-off found equal to the
-rebuilt ones; the LEF is unchanged from release 1.1; release 1.1's are
+are committed in `views/` (run r17's, which sign-off found equal to the
+rebuilt ones; release 1.1's are
 those of commit `2dfa429` and release 1.0's those of `832fbd6`); how to use
 them is
 in `doc/integration.rst`.
